@@ -1,0 +1,544 @@
+Meuse-MCR specification
+=======================
+
+Meuse-MCR is the 64-channel polyphase channelizer and SFD sniffer of the border-router chip.
+It splits the 25.6 MS/s receive stream into 64 channels of 400 kS/s, looks for a FAN SFD in every channel, and steers up to eight detected channels to the demodulator slots.
+It is one flat block in IHP SG13G2 with eight single-port SRAM macros.
+The datapath runs on ``clk`` (140.8 MHz, 7.102 ns) and the AHB-Lite slave on ``hclk`` (64 MHz), which is asynchronous to ``clk``.
+
+This document is the plan of record: units, schedule, number formats, latencies, resets, floorplan and clocking.
+Ports and registers are in the interface document (Meuse-MCR interface).
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Macros
+   * - Input
+     - ``mcr_rx``
+     - pin registers for ``rx_*``, cadence check
+     -
+   * - Sequencer
+     - ``mcr_seq``
+     - word phase, frame cycle, page roles, clearing pass, reset synchronizers
+     -
+   * - Polyphase filter
+     - ``mcr_pfb``
+     - ``TAPS`` taps per branch (6 to 8, default 8) on two complex-by-real MAC lanes
+     - history 256x48, coefficients 256x32
+   * - FFT
+     - ``mcr_fft``
+     - 64 points, three radix-4 DIF passes, one complex multiplier
+     - memory 0 and memory 1, 64x64 each
+   * - Detector
+     - ``mcr_det``
+     - discriminator sign, four phase histories, two SFD comparisons, smoothed power
+     - history 256x16, state 64x64
+   * - Hop tracker
+     - ``mcr_hop``
+     - one sweep of 256 neighbors a frame, DH1CF hash, expected-channel map, 1 ms tick
+     - MAC 256x64, timing 256x32
+   * - Slot steering
+     - ``mcr_steer``
+     - allocator, eight slots, output registers, start records
+     -
+   * - Register slave
+     - ``mcr_ahb``
+     - AHB-Lite protocol, ``hclk`` registers, address decode
+     -
+   * - Bridge
+     - ``mcr_bridge``
+     - request and acknowledge crossing, ``clk`` configuration registers, table access
+     -
+   * - Wrappers
+     - ``mcr_sram``, ``mcr_clock_gate``, ``mcr_sync``
+     - SRAM macro with BIST port parked, ``sg13g2_slgcp_1`` clock gate, synchronizer chain
+     -
+
+Every SRAM sits in ``mcr_sram`` with the BIST inputs tied inactive and ``A_DLY`` tied to 1.
+Every macro input comes straight from a register, and every macro output goes straight into a register placed at the macro's pin edge, because the read access takes about 5.3 ns at the slow corner.
+
+Frame schedule
+--------------
+
+An input word carries two complex samples and arrives every 11 clocks, so a frame of 64 samples is 32 words and exactly 352 clocks.
+The block is locked to this cadence.
+Nothing stalls and nothing is arbitrated at run time, so every latency below is a constant.
+
+Timing reference
+~~~~~~~~~~~~~~~~
+
+All times are counted in ``clk`` edges.
+
+* ``s`` is the edge at which the first accepted word (word 0 of frame 0) is sampled from ``rx_data``.
+* Word ``k`` is expected at edge ``s + 11k``.
+  It is word ``w = k mod 32`` of frame ``n = k div 32``.
+* Cycle ``j`` of a word is the clock period that starts at edge ``s + 11k + j``.
+  In cycle 0 the pin registers hold the word.
+* FFT frame ``m`` starts at edge ``X(m) = s + 352m + 360``.
+  The frame cycle ``f`` (0 to 351) is the clock period that starts at edge ``X(m) + f``.
+  FFT frame ``m`` transforms input frame ``m`` and drains input frame ``m - 1``.
+
+A macro access "in cycle t" means that its address, data and enables are at the macro pins during cycle t, so the macro samples them at the edge that ends cycle t.
+Read data is at the macro outputs during cycle t+1 and is registered at the edge that ends it.
+
+Start and cadence
+~~~~~~~~~~~~~~~~~
+
+The frame engine starts at the first ``rx_valid`` sampled while the enable bit is set and no clearing pass is running.
+From then on ``rx_valid`` is expected at every edge ``s + 11k``.
+A missing word is replaced by zero, and a valid at any other edge is ignored.
+Both set the sticky cadence error (``STATUS.CADENCE``), and the schedule does not move.
+Clearing the enable bit stops the frame engine at once: slot outputs go invalid, every slot is freed and the detector stops.
+
+Macro schedule
+~~~~~~~~~~~~~~
+
+Each macro has exactly one owner in every clock.
+The table gives the running schedule.
+While the frame engine is stopped, every clock of the filter and FFT macros belongs to the clearing pass, and every clock of the coefficient, detector state, MAC and timing macros belongs to firmware (the timing table only when no write-back is in progress).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Owner
+     - Clocks (running)
+   * - Filter history
+     - filter write of word k
+     - word cycle 1, address ``{n mod 8, w}``
+   * -
+     - filter read of tap t (t = 0 to ``TAPS`` - 1)
+     - word cycle 2 + t, address ``{(n - t) mod 8, w}``
+   * -
+     - idle
+     - word cycles 0 and ``TAPS`` + 2 to 10
+   * - Coefficients
+     - filter read of tap t
+     - word cycle 2 + t, address ``{t, w}``
+   * -
+     - firmware
+     - word cycles 0, 1 and ``TAPS`` + 2 to 10
+   * - FFT memory 0
+     - transform (pass 1 and 3 reads, pass 2 writes)
+     - even frame cycles
+   * -
+     - filter write of word w
+     - odd frame cycle ``11w + 9`` (w even) or ``11w + 8`` (w odd) of FFT frame n - 1
+   * - FFT memory 1
+     - transform (pass 1 and 3 writes, pass 2 reads)
+     - even frame cycles
+   * -
+     - drain read of channel c
+     - frame cycle ``1 + 2c``
+   * - Detector history
+     - detector read of channel c
+     - frame cycle ``1 + 2c``, address ``{n mod 4, c}``
+   * -
+     - detector write-back of channel c
+     - frame cycle ``6 + 2c``
+   * - Detector state
+     - detector read and write-back of channel c
+     - frame cycles ``1 + 2c`` and ``6 + 2c``
+   * -
+     - firmware
+     - frame cycles 140 to 351
+   * - Tracker MAC
+     - sweep read of neighbor i
+     - tracker cycle i (0 to 255)
+   * -
+     - firmware
+     - tracker cycles 256 to 351
+   * - Tracker timing
+     - sweep read of neighbor i
+     - tracker cycle i (0 to 255)
+   * -
+     - write-back (after a tick)
+     - reads at even tracker cycles 256 to 348, each write 3 clocks after its read
+   * -
+     - firmware (no write-back in progress)
+     - tracker cycles 256 to 351
+
+The transform owns only even frame cycles of both FFT memories, the filter writes memory 0 only in odd ones, and the drain reads memory 1 only in odd ones, so no macro ever sees two accesses in one clock.
+Because the word period is odd, the filter result waits one clock for an odd frame cycle in every other word.
+
+The tracker cycle is a counter from 0 to 351 that starts at the release of the ``clk`` reset and is never realigned.
+The tracker schedule is therefore independent of the data and runs while the frame engine is stopped.
+
+Clearing pass
+~~~~~~~~~~~~~
+
+After the ``clk`` reset is released, the sequencer writes zero to every word of the filter history, both FFT memories, the detector history, the detector state and the tracker timing table in one pass of 256 clocks, all six macros in parallel.
+Each rising edge of the enable bit runs the pass again on the first five.
+Firmware accesses to the ``clk`` domain wait until the pass has ended, and ``rx_valid`` is ignored during it.
+A zero history is 6 and 10 bits away from the two FAN SFD values, so the cleared state never raises a detect, and no macro is read before it has been written.
+
+Latencies
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Definition
+   * - Frame period
+     - 352 clocks
+     - edges between FFT frame starts
+   * - Detect latency
+     - 8 clocks
+     - from the drain read of channel c (frame cycle ``1 + 2c``) to the edge ``X(m) + 9 + 2c`` at which its sample and detect load the slot output registers
+   * - End-to-end latency L
+     - 380 clocks
+     - from the edge that samples word 31 of input frame n to the edge that loads channel 0 of frame n into the slot outputs
+   * - Channel spacing
+     - 2 clocks
+     - channel c leaves 2c clocks after channel 0 of the same frame
+
+Channel c of frame n therefore loads the slot outputs at edge ``s + 352n + 721 + 2c`` and is seen at the ports in the clock after it.
+A testbench measures the detect latency as that edge minus the drain read cycle, which is edge ``s + 352n + 713 + 2c``.
+
+Number formats
+--------------
+
+All rounding is round half to even.
+For an integer v shifted right by b bits, let ``q = floor(v / 2^b)`` and ``r = v - q 2^b``.
+The result is q + 1 when ``r > 2^(b-1)``, or when ``r = 2^(b-1)`` and q is odd, and q otherwise.
+Every rounded result is then saturated to the 16-bit range -32768 to 32767.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Input sample I, Q
+     - 12-bit signed
+   * - Prototype coefficient h
+     - 16-bit signed
+   * - Filter output, FFT points, slot samples
+     - 16-bit signed I and Q, packed as ``{I, Q}`` in 32 bits
+   * - Twiddle factor
+     - 16-bit signed, 1.0 = 16384
+   * - Channel power
+     - 32-bit unsigned
+   * - Time base, timestamps
+     - 32-bit unsigned microseconds
+
+Polyphase filter
+----------------
+
+Sample b (0 to 63) of input frame n is ``x(n, b)``.
+Word w carries samples 2w and 2w+1, which are branches 2w and 2w+1.
+The prototype has 64 x ``TAPS`` coefficients ``h(i)``.
+Branch b of frame n is
+
+``y(n, b) = sat(rne(sum over t of h(64t + b) x(n - t, b), 12))``
+
+for t = 0 to ``TAPS`` - 1, separately for I and Q, where ``rne(v, 12)`` rounds away 12 bits.
+Samples of frames before frame 0 are zero, because the clearing pass zeroes the history.
+
+Coefficient word ``{t, w}`` (address ``32t + w``) holds ``h(64t + 2w)`` in bits 15:0 and ``h(64t + 2w + 1)`` in bits 31:16.
+Lane 0 computes branch 2w and lane 1 branch 2w+1, so both lanes share one history word and one coefficient word in each clock.
+Each 12 x 16 product spans two register stages, and both lanes keep the same depth.
+The pair of results is written to FFT memory 0 as one word ``{y(n, 2w+1), y(n, 2w)}`` at fill-page address w.
+The result is ready in word cycle 15 for every ``TAPS``.
+
+FFT
+---
+
+Pages
+~~~~~
+
+A page is 32 words of 64 bits, and word p holds points 2p (bits 31:0) and 2p+1 (bits 63:32).
+Each memory is a two-page ping-pong buffer, as in the reference design's paged buffering, where write and read pages swap on ``next_page`` (ASTRON wideband FFT, fft_sepa_wide, the dual paged RAM of its description).
+Memory address bit 5 selects the page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FFT frame m
+     - Memory 0
+     - Memory 1
+   * - page ``m mod 2``
+     - transform input (pass 1 and 3 read, pass 2 writes)
+     - transform output (pass 1 and 3 write, pass 2 reads)
+   * - page ``(m + 1) mod 2``
+     - fill page (filter writes input frame m + 1)
+     - drain page (holds input frame m - 1)
+
+Both memories swap at every FFT frame start, so the filter always writes memory 0 and the drain always reads memory 1.
+
+Transform
+~~~~~~~~~
+
+The transform runs three radix-4 DIF passes over the 64 points a(0) to a(63).
+Each pass is 8 groups, and each group reads four words, computes two butterflies and writes four words back to the same addresses of the other memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Reads, writes
+     - Words of group g (r = 0 to 3)
+     - Butterfly inputs
+     - Twiddle exponent of output q
+   * - 1
+     - memory 0 to memory 1
+     - ``g + 8r``
+     - butterfly i = 2g + b takes point ``i + 16r`` from word r, half b
+     - ``q i``
+   * - 2
+     - memory 1 to memory 0
+     - ``8(g div 2) + (g mod 2) + 2r``
+     - butterfly i = 2(g mod 2) + b of block g div 2 takes word r, half b
+     - ``4 q i``
+   * - 3
+     - memory 0 to memory 1
+     - ``4g + r``
+     - butterfly b takes words 2b and 2b+1 (points 4(2g+b) to 4(2g+b)+3)
+     - 0
+
+In passes 1 and 2, output q of butterfly b goes to word r = q, half b.
+In pass 3, output q of butterfly b goes to word ``2b + (q div 2)``, half ``q mod 2``.
+
+The butterfly on inputs a0 to a3 is
+
+* ``b0 = a0 + a1 + a2 + a3``
+* ``b1 = a0 - j a1 - a2 + j a3``
+* ``b2 = a0 - a1 + a2 - a3``
+* ``b3 = a0 + j a1 - a2 - j a3``
+
+Each output is scaled by 1/4 (``sat(rne(b, 2))`` on I and Q) and then multiplied by the twiddle ``W(e) = exp(-j 2 pi e / 64)``.
+The twiddle is stored as ``Wr = round(16384 cos(2 pi e / 64))`` and ``Wi = round(-16384 sin(2 pi e / 64))``, and the product is
+
+* I: ``sat(rne(bI Wr - bQ Wi, 14))``
+* Q: ``sat(rne(bI Wi + bQ Wr, 14))``
+
+Exponent 0 multiplies by exactly 16384, so it passes the value unchanged.
+Saturation after every rounding keeps a strong input from wrapping: a point of 30000 + 30000j rotated by ``W(8)`` gives 32767 + 0j, not a wrapped value.
+
+Group g of pass p (p = 0, 1, 2 for passes 1 to 3) reads its word r in frame cycle ``80p + 8g + 2r`` and writes its word r in frame cycle ``80p + 8g + 16 + 2r``.
+Each pass ends with its last write in frame cycle ``80p + 78``, before the next pass reads.
+The complex multiplier takes one point a clock, with its 16 x 16 products over three register stages.
+After pass 3, position p holds bin ``k = digitrev4(p)``, where digitrev4 reverses the three base-4 digits of p.
+
+Drain
+~~~~~
+
+The drain reads channel c (0 to 63) in frame cycle ``1 + 2c``.
+Channel c is FAN channel c (902.4 MHz + 0.4 MHz x c), which is bin ``(c + 33) mod 64``, at position ``p = digitrev4((c + 33) mod 64)``, word ``p div 2``, half ``p mod 2``.
+The drain of FFT frame 0 reads a page that holds no frame, so the detector and the steering ignore it.
+
+Detector
+--------
+
+The detector processes channel c of input frame n in the clock of its drain read, together with the channel's state word (address c) and its history word for phase ``n mod 4`` (address ``64 (n mod 4) + c``).
+Frame numbers count from 0 at each start of the frame engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Step
+   * - 0
+     - page read, state read and history read are at the macro pins
+   * - 1
+     - read data registered at the macro pins
+   * - 2, 3
+     - ``im = xQ pI - xI pQ`` and ``e = xI^2 + xQ^2``, four 16 x 16 products over two stages
+   * - 4
+     - history shift, power update, Hamming distances to SFD 0 and SFD 1
+   * - 5
+     - detect flag registered, history and state written back
+   * - 6
+     - allocator grant registered
+   * - 7
+     - slot output and start record registered at the end of the clock
+
+Here x is the drained point and p the previous sample of the same channel from the state word.
+The new history is ``((history << 1) | (im > 0)) mod 2^16``.
+The new power is ``P' = P - (P >> 4) + (e >> 4)``, which cannot exceed 2\ :sup:`31`.
+A detect fires when ``popcount(history' xor SFD0) <= THRESHOLD`` or ``popcount(history' xor SFD1) <= THRESHOLD``, and ``P' >= POWER_FLOOR``.
+The state word is written back as ``{P', xI, xQ}`` (power in bits 63:32).
+The power floor resets to zero, which disables it.
+On noise a 16-bit history lies within distance 3 of one of the two SFD values 2.1% of the time, so firmware sets the floor above the noise level, and a demodulator that finds no header releases its slot.
+
+The detect latency is exactly 8 clocks for every channel, which is the requirement's limit, so no stage can be added.
+A timing fix moves logic between stages.
+
+Hop tracker
+-----------
+
+Timing entries
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:16
+     - slot number S (DH1CF unicast slot)
+   * - 15:8
+     - elapsed milliseconds E in the current slot
+   * - 7:0
+     - dwell D in milliseconds (15 to 255), 0 marks an invalid entry
+
+The MAC entry of neighbor i is its 64-bit EUI-64 address M, with the first transmitted byte in bits 63:56.
+
+1 ms tick
+~~~~~~~~~
+
+The tracker keeps a 32-bit next-tick time T.
+At the release of the ``clk`` reset, T is loaded with the current time base plus 1000.
+A tick is taken in a clock in which ``(tbase - T) mod 2^32 < 2^31`` and no write-back is in progress, and T then advances by 1000.
+After a jump of the time base the tracker catches up one tick per write-back.
+
+A tick advances every valid entry: ``E' = E + 1``, and when ``E' >= D`` then ``E' = 0`` and ``S' = (S + 1) mod 2^16``.
+
+Sweep and write-back
+~~~~~~~~~~~~~~~~~~~~
+
+While the enable bit is set, every tracker frame reads all 256 entries of both macros, one per clock.
+The write-back starts at a tick and walks the timing table from entry 0, reading each entry, advancing it and writing it back 3 clocks later.
+It takes 47 entries in each tracker frame, so it needs 6 tracker frames.
+A sweep that reads an entry which the write-back has not yet written advances it on the fly, so every sweep sees the schedule as of the last tick.
+Firmware is held off the timing table from the tick until the write-back has written its last entry.
+
+Hash
+~~~~
+
+The channel of neighbor i is ``hashword(key, 3, 0) mod 64`` with the lookup3 ``hashword`` of Bob Jenkins and
+
+* ``key[0] = S'`` (zero-extended)
+* ``key[1] = M[31:0]``
+* ``key[2] = M[63:32]``
+
+For three words the hash is ``a = b = c = 0xdeadbefb``, ``a += key[0]``, ``b += key[1]``, ``c += key[2]``, then the final mix:
+
+.. code-block:: text
+
+   c ^= b; c -= rot(b, 14)
+   a ^= c; a -= rot(c, 11)
+   b ^= a; b -= rot(a, 25)
+   c ^= b; c -= rot(b, 16)
+   a ^= c; a -= rot(c, 4)
+   b ^= a; b -= rot(a, 14)
+   c ^= b; c -= rot(b, 24)
+
+where ``rot`` is a 32-bit left rotation and the result is c.
+The hash is pipelined at about two mixing rounds a stage.
+Each valid entry sets its channel's bit in a new 64-bit map, and the new map replaces the expected-channel map in tracker cycle 270 of every sweep.
+The allocator therefore uses a map that is at most one frame old.
+
+Slot steering
+-------------
+
+Eight slots are each free or hold one channel.
+A detect of channel c in clock 6 is resolved as follows, with releases applied first:
+
+* if a slot already holds c, nothing changes
+* if c is expected and a slot is free, the lowest free slot is granted
+* if c is not expected and more than ``RESERVE`` slots are free, the lowest free slot is granted
+* otherwise ``DROP_COUNT`` is incremented
+
+``RESERVE`` (0 to 8, reset value 2) keeps slots for expected channels, and values above 8 act as 8.
+
+A grant emits the start record (slot, channel, timestamp) in the same clock as the channel's first slot sample.
+After that, each held slot outputs its channel's sample once a frame with ``slot_valid``.
+The timestamp of every start record of input frame n is the ``tbase_time`` value sampled at the edge before channel 0 of that frame loads the slot outputs (edge ``s + 352n + 720``).
+Firmware subtracts L = 380 clocks to find when the last word of the frame entered the block.
+
+Each ``slot_data`` field changes only at an edge at which its ``slot_valid`` bit is loaded with 1, and each start-record field only when ``slot_rec_valid`` is loaded with 1.
+
+Release and collision
+~~~~~~~~~~~~~~~~~~~~~
+
+A ``slot_release[i]`` sampled at edge E frees slot i for every decision made at edge E+1 and later.
+No sample of the old channel is loaded at edge E+1 or later, and a grant at edge E+1 can already take the slot.
+A release and a detect that meet on one slot are therefore resolved by the release first.
+If the released slot held the detected channel, the channel is allocated afresh under the rules above and gets a new start record.
+A grant made at edge E whose slot is released by a pulse sampled at edge E is dropped with its start record, because the release takes effect before the record is loaded.
+A release of a free slot has no effect.
+
+Register slave and bridge
+-------------------------
+
+``mcr_ahb`` decodes a 64 KiB window.
+Only the ID and bridge status registers are in the ``hclk`` domain.
+Configuration, status and the table windows are in the ``clk`` domain and are reached through ``mcr_bridge``.
+No write is posted: every ``clk``-domain access inserts wait states until the ``clk`` side has done it.
+Only aligned 32-bit transfers are supported.
+
+The bridge carries a request toggle (``hclk`` to ``clk``, four-flop synchronizer) and an acknowledge toggle (``clk`` to ``hclk``, two-flop synchronizer).
+Address, write data and the write flag are held stable in ``hclk`` registers while the request toggle crosses, and the ``clk`` side copies them before it acts.
+Read data is held stable in a ``clk`` register while the acknowledge toggle crosses.
+The ``clk`` half of the bridge is reset by a register that combines the two synchronized resets, three clocks after either reset falls.
+The request path has one more stage than that reset path, so a reset that arrives together with a toggle change always wins.
+
+Firmware waits
+~~~~~~~~~~~~~~
+
+A register access completes in the first ``clk`` cycle after the request is seen.
+A table access waits for its macro's next firmware clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Longest wait for the macro (running)
+   * - Coefficients
+     - 9 clocks
+   * - MAC table
+     - 256 clocks
+   * - Timing table
+     - 6 tracker frames and 256 clocks (2,368 clocks) after a tick, 256 clocks otherwise
+   * - Channel power
+     - 141 clocks
+
+While the frame engine is stopped the first three wait at most one clock, except the timing table during a write-back.
+After a reset or a rising enable, accesses also wait for the clearing pass (256 clocks).
+The bridge adds up to 3 ``clk`` and 3 ``hclk`` cycles in each direction.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain.
+It passes through a two-flop ``clk`` synchronizer on both edges, so every ``clk`` register is reset and released at a clock edge, and recovery and removal are timed.
+The reset is therefore asserted two or three clocks after ``rst_n`` falls, and ``clk`` must run while ``rst_n`` is low for at least four clocks.
+Because assertion is synchronous too, a reset in mid-write leaves the macro pins stable: the enables drop at one edge, and an SRAM never samples a partly cleared address or data word.
+Registers that drive SRAM address and data have no reset.
+In ``scan_mode`` the synchronized resets are bypassed by the reset ports.
+
+``ahb_hresetn`` resets the ``hclk`` domain.
+AHB releases it synchronously to ``hclk``, so the slave uses it directly, and no transfer in the first cycle after its release is lost.
+Only its copy into the ``clk`` domain is synchronized.
+
+Either reset resets the ``clk`` half of the bridge.
+That half drops its ready flag at once, and four clocks after its release it copies the request toggle into the acknowledge toggle and raises ready again, so the toggles always restart equal and no request is replayed or invented.
+The ``hclk`` side synchronizes ``rst_n`` and the ready flag with two-flop ``hclk`` synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` alone
+     - Frames stop, slots are freed, outputs are invalid, and ``rx_valid`` and ``slot_release`` are ignored.
+       Configuration returns to its reset values and the clearing pass runs again.
+       The coefficients and the MAC table are kept.
+       A ``clk``-domain access that is waiting or starts while the synchronized ``rst_n`` is low ends with an ERROR response.
+       After the release, accesses wait for the ready flag and the clearing pass.
+   * - ``ahb_hresetn`` alone
+     - The ``clk`` domain keeps running with its configuration.
+       An access in flight is abandoned on both sides.
+       The first access after the release waits until the ``clk`` half is ready and then completes normally.
+   * - ready flag low during an access
+     - The access ends with an ERROR response, unless its acknowledge was seen first.
+
+The ERROR response is the usual two cycles: ``hresp`` high with ``hreadyout`` low, then both high.
