@@ -1,0 +1,212 @@
+Meuse-MCR verification
+======================
+
+Case files
+----------
+
+The reference model (``model/meuse_model.py``) computes the block's outputs bit for bit from the specification: rounding and saturation, the polyphase filter, the three FFT passes and the drain order, the detector, the DH1CF hash with the tick rule, and the slot allocator with its release rules.
+It shares no code with the RTL.
+``model/make_cases.py`` builds the stimulus of each case, runs the model on it and writes the stimulus and the expected results to ``tests/cases/``.
+``make cases`` runs the model's self-check (``model/check_model.py``) and then the generator.
+The generator is deterministic, so a second run rewrites the same files.
+
+Every case file is plain hex text for ``$readmemh``.
+The first line is a comment naming the generator, and every other line holds one value of the file's fixed width, in lower-case hex with leading zeros.
+Line numbers below count values only, from 0, so the comment is not counted.
+
+Edge offsets
+~~~~~~~~~~~~
+
+All times in the case files are edge offsets from ``s``, the ``clk`` edge that samples the first accepted word (word 0 of frame 0).
+Offset ``o`` means edge ``s + o``.
+The rules that the expected values follow are these:
+
+* input word k is driven so that it is sampled at offset ``11k``
+* channel c of input frame n loads the slot outputs at offset ``352n + 721 + 2c`` and is seen at the ports in the clock that follows
+* the drain read of that sample, which is the reference of the detect latency, is at offset ``352n + 713 + 2c``
+* the end-to-end latency is measured from offset ``352n + 341`` (word 31 of frame n) to the load of channel 0, and is 380
+* a start record of frame n carries the ``tbase_time`` value sampled at offset ``352n + 720``
+* a release in the release file is the ``slot_release`` value sampled at its offset, so the testbench holds the mask on the port for the one clock that ends at that edge
+
+A load at offset ``o`` for channel c of frame n therefore gives a detect latency of ``o - (352n + 713 + 2c) = 8`` and an end-to-end latency of ``o - 2c - (352n + 341) = 380``.
+The testbench computes both from the port activity it sees and the frame and channel in the output file.
+
+Datapath cases
+~~~~~~~~~~~~~~
+
+The workload, slots and overflow cases share one set of files, named ``<case>_<kind>.hex``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Width
+     - Lines
+     - Contents, in line order
+   * - ``_param``
+     - 32
+     - 15
+     - case parameters, see the next table
+   * - ``_coef``
+     - 32
+     - 256
+     - ``COEF[a]`` in line a (a = 32t + w)
+   * - ``_rx``
+     - 48
+     - 32F
+     - input word k in line k, in the ``rx_data`` layout (Meuse-MCR interface, Ports)
+   * - ``_table``
+     - 104
+     - param line 6
+     - one neighbor per line: index in bits 103:96, ``TIMING`` in bits 95:64, EUI-64 address in bits 63:0 (``MAC_HI`` in 63:32, ``MAC_LO`` in 31:0), by rising index
+   * - ``_release``
+     - 40
+     - param line 7
+     - one release per line: edge offset in bits 39:8, ``slot_release`` mask in bits 7:0, by rising offset
+   * - ``_out``
+     - 96
+     - param line 8
+     - one slot output per line, by rising offset, see below
+   * - ``_power``
+     - 32
+     - 64
+     - ``POWER[c]`` after input frame F - 1 in line c
+
+.. list-table::
+   :header-rows: 1
+
+   * - Param line
+     - Contents
+   * - 0
+     - number of input frames F
+   * - 1 to 5
+     - ``THRESHOLD``, ``SFD0``, ``SFD1``, ``POWER_FLOOR``, ``RESERVE``
+   * - 6, 7, 8
+     - number of lines in the table, release and output files
+   * - 9
+     - number of output lines that carry a start record
+   * - 10
+     - ``DROP_COUNT`` after input frame F - 1
+   * - 11, 12
+     - ``MAP0``, ``MAP1`` (expected-channel map)
+   * - 13
+     - last checked edge offset, ``352(F - 1) + 847``
+   * - 14
+     - ``TAPS`` the case was built for (8)
+
+An output line holds these fields.
+At most one slot loads at any edge, because the channels of a frame are two clocks apart and a channel is held by one slot at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 95:64
+     - edge offset at which ``slot_valid[slot]`` is loaded with 1
+   * - 63:48
+     - input frame n
+   * - 47:44
+     - slot (0 to 7)
+   * - 43:36
+     - channel c (0 to 63)
+   * - 35:32
+     - 1 when the same edge loads a start record for this slot and channel, else 0
+   * - 31:0
+     - ``slot_data`` field of the slot, ``{I, Q}``
+
+A run of a datapath case goes as follows:
+
+#. Reset both domains, then write ``COEF``, every neighbor of the table file (``MAC_LO``, ``MAC_HI``, ``TIMING``) and the five registers of param lines 1 to 5.
+#. Hold ``tbase_time`` so that no tick is taken during the run: ``(tbase_time - T0) mod 2^32 < 1000`` at every edge, where T0 is the value at the release of ``rst_n``. A microsecond count (one step per 141 clocks) meets this when the run from reset to its last check is shorter than 140,800 clocks.
+#. Set ``CTRL.enable``, wait for the clearing pass, then drive the words of the rx file at the cadence. After the last word, keep driving zero words at the cadence so that ``STATUS.CADENCE`` stays clear.
+#. Drive the releases at their offsets.
+#. From ``s`` to the last checked offset, expect exactly the slot loads of the output file, and a start record exactly where its flag is set, with the record's slot and channel and the timestamp rule above. No other ``slot_valid`` bit and no other ``slot_rec_valid`` may be loaded with 1 in that interval.
+#. Clear ``CTRL.enable`` so that the write takes effect between offsets ``352F + 500`` and ``352F + 700``. The detector has then written back frame F - 1 and has not read frame F. Read ``DROP_COUNT``, ``MAP0``, ``MAP1`` and ``POWER[0]`` to ``POWER[63]`` and compare them with the param and power files.
+
+Workload
+~~~~~~~~
+
+The workload is 120 frames of Gaussian noise (standard deviation 40 LSB in I and Q) with FSK bursts in ten channels.
+A burst is continuous-phase 2-FSK at the channel's centre with a deviation of 50 kHz and one bit per 256 input samples, which is one bit per four frames, so every sample phase of the detector sees every bit.
+It sends four preamble bits (0101), the SFD most significant bit first, and random payload bits.
+The prototype is a Kaiser-windowed sinc (beta 7, 512 taps, cutoff at half the channel spacing, peak scaled to 32767).
+Because the branch sum runs forward through each block of 64 samples, the coefficient table holds every 64-tap block of that lowpass reversed (``h(64t + b) = g(64t + 63 - b)``).
+Its response is -6 dB at 200 kHz from the channel centre and below -70 dB from 325 kHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Burst starts (frame)
+     - Amplitude (LSB)
+     - SFD
+     - Expected
+     - Outcome
+   * - 0
+     - 0
+     - 190
+     - SFD0
+     - no
+     - slot 0 at frame 80, released in the last release
+   * - 27
+     - 2
+     - 210
+     - SFD1
+     - no
+     - slot 1 at frame 82, released at offset ``352 x 94 + 100``
+   * - 12
+     - 4
+     - 170
+     - SFD0
+     - yes
+     - slot 2 at frame 84
+   * - 51
+     - 6
+     - 200
+     - SFD1
+     - no
+     - slot 3 at frame 86, released at frame 104
+   * - 20
+     - 8
+     - 190
+     - SFD0
+     - no
+     - slot 4 at frame 88
+   * - 63
+     - 10
+     - 180
+     - SFD0
+     - yes
+     - slot 5 at frame 90, released in the last release
+   * - 40
+     - 12
+     - 220
+     - SFD1
+     - yes
+     - slot 6 at frame 92
+   * - 33
+     - 16
+     - 190
+     - SFD0
+     - no
+     - dropped four times with two slots free (``DROP_COUNT`` = 4)
+   * - 45
+     - 20
+     - 170
+     - SFD1
+     - yes
+     - slot 1 at frame 100, after the release of slot 1
+   * - 50
+     - 3
+     - 22
+     - SFD0
+     - no
+     - below ``POWER_FLOOR`` (0x20000), so never detected
+
+``THRESHOLD`` and ``RESERVE`` are at their reset value 2 and the SFD registers at theirs.
+The expected map holds channels 7, 12, 40, 45 and 63 from five valid neighbors.
+A sixth neighbor (index 200) has dwell 0, so it is invalid, and its hash gives channel 33.
+If the RTL counted it, channel 33 would be expected and granted instead of dropped.
+The release at frame 95 frees slot 7, which holds no channel, and has no effect.
+Every burst channel detects in all four sample phases, one frame after the other, and the power of the noise channels stays more than 18 dB below the power floor.
