@@ -210,3 +210,168 @@ A sixth neighbor (index 200) has dwell 0, so it is invalid, and its hash gives c
 If the RTL counted it, channel 33 would be expected and granted instead of dropped.
 The release at frame 95 frees slot 7, which holds no channel, and has no effect.
 Every burst channel detects in all four sample phases, one frame after the other, and the power of the noise channels stays more than 18 dB below the power floor.
+
+Slots
+~~~~~
+
+The slots case drives the allocator through exhaustion, the reserve, releases and re-grants in 44 frames.
+It sets ``SFD0`` to 0x0000, ``THRESHOLD`` to 1, ``POWER_FLOOR`` to 0x80000 and ``RESERVE`` to 3.
+Each active channel carries a steady tone 50 kHz below its centre (amplitude 140 LSB, no noise), so its phase falls by 45 degrees a frame, its discriminator bit is 0 and its histories stay within one bit of zero.
+A tone channel therefore detects in nearly every frame from the frame at which its power passes the floor, and a channel that loses its slot asks again in its next frame.
+Silent channels have a zero history too, but their power stays far below the floor.
+The map holds the five expected channels 2, 9, 14, 38 and 60.
+
+The tones start two frames apart, and the slots fill in this order:
+
+* channels 5 and 17 (unexpected) take slots 0 and 1 at frames 12 and 14, channel 9 (expected) takes slot 2 at frame 16, and channels 30 and 44 (unexpected) take slots 3 and 4 at frame 18
+* channel 22 (unexpected) is dropped from frame 19 on, because only three slots (equal to ``RESERVE``) are free
+* channel 60 takes slot 5 at frame 22, and channels 2 and 38 take slots 6 and 7 at frame 25
+* channel 50 (unexpected) and channel 14 (expected) are dropped while every slot is busy
+
+The releases then test the rules of the specification (Slot steering, Release and collision).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Slots
+     - Situation
+     - Outcome
+   * - 11297
+     - 2
+     - one clock before the decision for channel 9 (frame 30), which slot 2 holds
+     - channel 9 is allocated afresh and gets slot 2 with a new start record at frame 30
+   * - 11934
+     - 1
+     - before the decisions of frame 32
+     - channel 14 (expected) takes slot 1 at frame 32, and channel 17 is dropped from then on
+   * - 12678
+     - 7
+     - before the decisions of frame 34
+     - slot 7 is free for channel 38, which held it
+   * - 12764
+     - 7
+     - at the edge that grants slot 7 to channel 38 (frame 34)
+     - the grant and its start record are dropped without a count, and channel 38 gets slot 7 with a start record at frame 35
+   * - 13864
+     - 5
+     - at the decision edge of channel 60 in frame 37, which slot 5 holds
+     - the frame 37 sample is not loaded, and channel 60 gets slot 5 again with a start record at frame 38
+   * - 14459
+     - 0
+     - at the edge that loads channel 5 of frame 39
+     - that sample is loaded, and channel 5 is dropped from frame 40 on
+   * - 14966
+     - 3, 4
+     - after the loads of frame 40
+     - slots 0, 3 and 4 are free, which equals ``RESERVE``, so every unexpected channel stays dropped
+   * - 15212
+     - 0
+     - slot 0 is free
+     - no effect
+   * - 15501
+     - 6
+     - before the decisions of frame 42
+     - channel 2 (expected), which held slot 6, detects first and takes slot 0, the lowest free slot, and channel 5 is dropped with three slots free
+
+``DROP_COUNT`` is 64 at the end.
+
+Overflow
+~~~~~~~~
+
+The overflow case saturates every rounding stage in 12 frames.
+Every coefficient is 16384, and the input is a full-scale tone of amplitude 2047 exactly at the centre of channel 32 (FFT bin 1), the same in every frame.
+The filter output of every branch grows by 8188 a frame and saturates from frame 4 on, so the FFT sees a clipped tone.
+Its butterflies then round sums such as 131070 to 32768 and saturate, and a rotation by W(8) of a scaled point of 32767 + 32767j saturates to 32767 + 0j.
+The model counts 616 saturated filter outputs, 154 saturated butterfly outputs and 120 saturated twiddle products.
+Channel 32 drains 32767 + 0j from frame 4 on.
+
+``SFD0`` is 0x0000, ``THRESHOLD`` is 3, ``POWER_FLOOR`` is 0x100000 and ``RESERVE`` is 7, so an unexpected channel is granted only when all eight slots are free.
+The table holds one invalid neighbor, so the map is empty.
+Channel 32 detects at frame 0 and holds slot 0 until the release at offset 3968 (frame 9).
+Channel 28 (bin 61, the third harmonic of the clipped tone) then takes slot 0 at frame 10.
+Channel 36 and the other detects of channels 28 and 32 are dropped, and ``DROP_COUNT`` is 12 at the end.
+
+Tracker
+~~~~~~~
+
+The tracker case steps the time base by 1000 us at a time and checks the timing table and the expected-channel map after every tick.
+It has no datapath expectations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Width
+     - Lines
+     - Contents, in line order
+   * - ``tracker_param``
+     - 32
+     - 5
+     - start time T0, number of steps K, number of neighbors N, number of firmware writes W, step size (1000)
+   * - ``tracker_table``
+     - 104
+     - N
+     - the neighbors before the first step, in the layout of the datapath ``_table`` file
+   * - ``tracker_write``
+     - 112
+     - W
+     - step j in bits 111:104, then a neighbor in the ``_table`` layout, by rising step
+   * - ``tracker_timing``
+     - 32
+     - (K + 1) N
+     - ``TIMING`` of neighbor e (in table-file order) after step j in line jN + e, with j = 0 for the loaded table
+   * - ``tracker_map``
+     - 64
+     - K + 1
+     - expected-channel map after step j in line j (``MAP1`` in bits 63:32, ``MAP0`` in bits 31:0)
+
+A run goes as follows:
+
+#. Hold ``tbase_time`` at T0 from before the release of ``rst_n``, so that the next tick time is T0 + 1000.
+#. Write every neighbor of the table file, set ``CTRL.enable`` and drive zero words at the cadence for the whole run, so that the frame engine runs. The zero input never raises a detect.
+#. Wait 704 clocks (two tracker frames), then compare ``MAP0``, ``MAP1`` and every listed ``TIMING`` entry with step 0.
+#. For step j from 1 to K, set ``tbase_time`` to ``T0 + 1000j`` (mod 2\ :sup:`32`), which makes exactly one tick due. Wait 8 clocks, then issue the writes of step j (``MAC_LO``, ``MAC_HI``, ``TIMING``) while the write-back runs. Wait until ``TRACKER`` bit 0 reads 0 and the writes have completed, then 704 more clocks, and compare the map and every listed entry with step j.
+
+The time base moves only at the steps, and each step must start after the checks of the previous one.
+A firmware ``TIMING`` write waits for the write-back, so its value is the one seen after the step.
+
+The case starts at T0 = 0xFFFFEA84, so the time base and the next tick time wrap through 2\ :sup:`32` between steps 5 and 6.
+Its entries cover these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbor
+     - Slot, elapsed, dwell at step 0
+     - Outcome
+   * - 0
+     - 65535, 12, 15
+     - slot number wraps to 0 at step 3
+   * - 1
+     - 4660, 97, 100
+     - next slot at step 3
+   * - 42
+     - 4660, 86, 0 (invalid)
+     - unchanged by ticks, written at step 2 as 10, 14, 15, next slot at step 3
+   * - 77
+     - 65535, 245, 250
+     - slot number wraps to 0 at step 5
+   * - 99
+     - 7, 50, 100
+     - made invalid (all zero) at step 6
+   * - 128
+     - 300, 250, 255
+     - next slot at step 5
+   * - 150
+     - 32767, 8, 15
+     - next slot (32768) at step 7
+   * - 200
+     - 65535, 254, 255
+     - slot number wraps to 0 at step 1
+   * - 254
+     - 513, 30, 20
+     - elapsed already above the dwell, so the first tick moves it to slot 514 with elapsed 0
+   * - 255
+     - 1000, 0, 15
+     - written at step 4 as 2000, 14, 15, next slot at step 5

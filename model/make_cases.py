@@ -167,6 +167,163 @@ def check_workload(case, result):
         raise RuntimeError("noise power comes within 18 dB of the power floor")
 
 
+# SLOTS
+
+SLOTS_FRAMES = 44
+SLOTS_TONES = [            # channel, start frame, expected
+    (5, 0, False),
+    (17, 2, False),
+    (9, 4, True),
+    (30, 6, False),
+    (44, 6, False),
+    (22, 8, False),
+    (60, 10, True),
+    (2, 12, True),
+    (38, 14, True),
+    (50, 16, False),
+    (14, 18, True),
+]
+TONE_OFFSET = -50e3        # keeps the discriminator negative
+
+
+def tone(length, channel, start_frame, amplitude, phase):
+    index = np.arange(length)
+    frequency = (channel - 31) / model.CHANNELS + TONE_OFFSET / SAMPLE_RATE
+    return np.where(index >= model.CHANNELS * start_frame,
+                    amplitude * np.exp(1j * (phase + 2.0 * np.pi * frequency * index)), 0)
+
+
+def decision(frame, channel):
+    return model.FRAME_CLOCKS * frame + model.DECISION_EDGE + 2 * channel
+
+
+def slots_case():
+    rng = np.random.default_rng(88)
+    length = model.CHANNELS * SLOTS_FRAMES
+    signal = np.zeros(length, dtype=complex)
+    for channel, start, _ in SLOTS_TONES:
+        signal = signal + tone(length, channel, start, 140.0, rng.uniform(0, 2 * np.pi))
+
+    entries = {}
+    expected = [channel for channel, _, flag in SLOTS_TONES if flag]
+    for index, channel in zip([3, 4, 70, 71, 128], expected):
+        entries[index] = find_neighbor(rng, channel, int(rng.integers(0, 1 << 16)))
+
+    return {
+        "words": quantize_words(signal),
+        "prototype": model.design_prototype(TAPS),
+        "config": model.DetectorConfig(threshold=1, sfd0=0x0000, sfd1=SFD1, power_floor=0x80000),
+        "reserve": 3,
+        "entries": entries,
+        "releases": [
+            (decision(30, 9) - 1, 0x04),
+            (decision(32, 0) - 50, 0x02),
+            (decision(34, 0) - 10, 0x80),
+            (decision(34, 38), 0x80),
+            (decision(37, 60), 0x20),
+            (decision(39, 5) + 1, 0x01),
+            (decision(40, 63) + 40, 0x18),
+            (decision(41, 30), 0x01),
+            (decision(42, 0) - 3, 0x40),
+        ],
+    }
+
+
+def check_slots(case, result):
+    records = [(event.frame, event.slot, event.channel) for event in result.events if event.record]
+    wanted = [(12, 0, 5), (14, 1, 17), (16, 2, 9), (18, 3, 30), (18, 4, 44), (22, 5, 60), (25, 6, 2),
+              (25, 7, 38), (30, 2, 9), (32, 1, 14), (35, 7, 38), (38, 5, 60), (42, 0, 2)]
+    if records != wanted:
+        raise RuntimeError(f"slots case records moved: {records}")
+
+
+# OVERFLOW
+
+OVERFLOW_FRAMES = 12
+
+
+def overflow_case():
+    index = np.arange(model.CHANNELS * OVERFLOW_FRAMES)
+    signal = 2047.0 * np.exp(2j * np.pi * index / model.CHANNELS)
+    return {
+        "words": quantize_words(signal),
+        "prototype": np.full(model.CHANNELS * TAPS, 16384, dtype=np.int64),
+        "config": model.DetectorConfig(threshold=3, sfd0=0x0000, sfd1=SFD1, power_floor=0x100000),
+        "reserve": 7,
+        "entries": {17: (model.timing_word(100, 3, 0), 0x0123456789ABCDEF)},
+        "releases": [(decision(9, 40), 0x01)],
+    }
+
+
+def check_overflow(case, result):
+    saturation = result.saturation
+    if min(saturation.filter, saturation.butterfly, saturation.twiddle) == 0:
+        raise RuntimeError("overflow case does not saturate every stage")
+    held = [event.frame for event in result.events if event.channel == 32]
+    if held != list(range(10)):
+        raise RuntimeError(f"channel 32 is held in frames {held}")
+
+
+# TRACKER
+
+TRACKER_START = (1 << 32) - 5500
+TRACKER_STEPS = 8
+TRACKER_ENTRIES = [        # index, slot number, elapsed, dwell
+    (0, 65535, 12, 15),
+    (1, 4660, 97, 100),
+    (42, 0x1234, 0x56, 0),
+    (77, 65535, 245, 250),
+    (99, 7, 50, 100),
+    (128, 300, 250, 255),
+    (150, 32767, 8, 15),
+    (200, 65535, 254, 255),
+    (254, 513, 30, 20),
+    (255, 1000, 0, 15),
+]
+TRACKER_WRITES = [         # step, index, slot number, elapsed, dwell
+    (2, 42, 10, 14, 15),
+    (4, 255, 2000, 14, 15),
+    (6, 99, 0, 0, 0),
+]
+
+
+def tracker_case():
+    rng = np.random.default_rng(7)
+    macs = {index: int(rng.integers(0, 1 << 63, dtype=np.uint64)) << 1 | int(rng.integers(0, 2))
+            for index, _, _, _ in TRACKER_ENTRIES}
+    entries = {index: (model.timing_word(slot, elapsed, dwell), macs[index])
+               for index, slot, elapsed, dwell in TRACKER_ENTRIES}
+    writes = {}
+    for step, index, slot, elapsed, dwell in TRACKER_WRITES:
+        writes.setdefault(step, []).append((index, model.timing_word(slot, elapsed, dwell), macs[index]))
+    return {"entries": entries, "writes": writes}
+
+
+def write_tracker_case(directory, case, quiet):
+    snapshots = model.run_tracker(case["entries"], case["writes"], TRACKER_START, TRACKER_STEPS)
+    order = sorted(case["entries"])
+    writes = [(step, index, timing, mac) for step, lines in sorted(case["writes"].items())
+              for index, timing, mac in lines]
+    write_hex(directory, "tracker_param.hex", 32,
+              [TRACKER_START, TRACKER_STEPS, len(order), len(writes), 1000])
+    write_hex(directory, "tracker_table.hex", 104,
+              [table_line(index, *case["entries"][index]) for index in order])
+    write_hex(directory, "tracker_write.hex", 112,
+              [(step << 104) | table_line(index, timing, mac) for step, index, timing, mac in writes])
+    write_hex(directory, "tracker_timing.hex", 32,
+              [table[index][0] for table, _ in snapshots for index in order])
+    write_hex(directory, "tracker_map.hex", 64, [channel_map for _, channel_map in snapshots])
+
+    maps = [channel_map for _, channel_map in snapshots]
+    if len(set(maps)) < TRACKER_STEPS // 2:
+        raise RuntimeError("tracker map changes too seldom")
+    if not quiet:
+        print(f"tracker: {TRACKER_STEPS} steps from time base {TRACKER_START:#010x}, {len(order)} entries")
+        for step, (table, channel_map) in enumerate(snapshots):
+            slots = " ".join(f"{table[index][0] >> 16:5d}" for index in order)
+            print(f"  step {step}: map {channel_map:016x} slots {slots}")
+
+
 # MAIN
 
 def summarize(name, case, result):
@@ -197,13 +354,19 @@ def main():
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
 
-    for name, builder, checker in [("workload", workload_case, check_workload)]:
+    cases = [
+        ("workload", workload_case, check_workload),
+        ("slots", slots_case, check_slots),
+        ("overflow", overflow_case, check_overflow),
+    ]
+    for name, builder, checker in cases:
         case = builder()
         result = run_case(case)
         checker(case, result)
         if not arguments.quiet:
             summarize(name, case, result)
         write_datapath_case(arguments.out, name, case, result)
+    write_tracker_case(arguments.out, tracker_case(), arguments.quiet)
 
 
 if __name__ == "__main__":

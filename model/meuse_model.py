@@ -315,6 +315,29 @@ def tick_due(time_base, next_tick):
     return ((time_base - next_tick) & MASK32) < (1 << 31)
 
 
+def run_tracker(entries, writes, start_time, steps, step_us=1000):
+    """Step the time base and return the table and map after each step.
+
+    entries: {index: (timing, mac)}; writes: {step: [(index, timing, mac)]}, each
+    landing after that step's write-back. Element 0 is the state before the first step."""
+    table = dict(entries)
+    next_tick = (start_time + 1000) & MASK32
+    snapshots = [(dict(table), expected_map(table))]
+    for step in range(1, steps + 1):
+        time_base = (start_time + step * step_us) & MASK32
+        ticks = 0
+        while tick_due(time_base, next_tick):
+            table = {index: (tick_entry(timing), mac) for index, (timing, mac) in table.items()}
+            next_tick = (next_tick + 1000) & MASK32
+            ticks += 1
+        if ticks != 1:
+            raise ValueError(f"step {step} takes {ticks} ticks")
+        for index, timing, mac in writes.get(step, []):
+            table[index] = (timing, mac)
+        snapshots.append((dict(table), expected_map(table)))
+    return snapshots
+
+
 # SLOT STEERING
 
 class SlotEvent:
