@@ -129,10 +129,6 @@ module mcr_ahb (
         next_hreadyout = 1'b1;
         next_hresp = 1'b1;
       end
-
-      default: begin
-        next_state = IDLE;
-      end
     endcase
   end
 

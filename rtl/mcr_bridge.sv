@@ -54,11 +54,7 @@ module mcr_bridge (
   input  logic [31:0] power_read_data
 );
 
-  // ===================================================================
-  // HCLK HALF
-  // ===================================================================
-
-  // REQUEST TOGGLE
+  // HCLK REQUEST TOGGLE
   logic request_toggle;
   logic request_issued;
   logic acknowledge_seen;
@@ -145,10 +141,7 @@ module mcr_bridge (
 
   assign bridge_ready = ready_armed & ready_seen;
 
-  // ===================================================================
-  // CLK HALF
-  // ===================================================================
-
+  // CLK REGISTER MAP
   localparam logic [5:0] CTRL        = 6'h00;
   localparam logic [5:0] STATUS      = 6'h01;
   localparam logic [5:0] THRESHOLD   = 6'h02;
@@ -185,6 +178,8 @@ module mcr_bridge (
   );
 
   // START-UP AFTER RESET
+  // The acknowledge toggle is aligned four clocks after the release, when the
+  // request synchronizer holds the toggle as it stood after the reset.
   logic [2:0] start_count;
   logic       align;
 
@@ -256,13 +251,10 @@ module mcr_bridge (
             state <= IDLE;
           end
         end
-        WAIT: begin
+        default: begin
           if (table_done) begin
             state <= IDLE;
           end
-        end
-        default: begin
-          state <= IDLE;
         end
       endcase
     end
