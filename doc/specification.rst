@@ -533,10 +533,11 @@ The ``hclk`` side synchronizes ``rst_n`` and the ready flag with two-flop ``hclk
        Configuration returns to its reset values and the clearing pass runs again.
        The coefficients and the MAC table are kept.
        A ``clk``-domain access that is waiting or starts while the synchronized ``rst_n`` is low ends with an ERROR response.
-       After the release, accesses wait for the ready flag and the clearing pass.
+       An access in the first one or two ``hclk`` cycles after the release still sees the synchronized ``rst_n`` low and ends with ERROR.
+       Later accesses wait for the ready flag and the clearing pass, so firmware can poll ``BRIDGE`` bit 1 after a reset.
    * - ``ahb_hresetn`` alone
      - The ``clk`` domain keeps running with its configuration.
-       An access in flight is abandoned on both sides.
+       An access in flight is abandoned on both sides, except that a table access that the ``clk`` half has already passed to its unit is still done there once, and only its response is lost.
        The first access after the release waits until the ``clk`` half is ready and then completes normally.
    * - ready flag low during an access
      - The access ends with an ERROR response, unless its acknowledge was seen first.
