@@ -281,7 +281,7 @@ Overflow
 
 The overflow case saturates every rounding stage in 12 frames.
 Every coefficient is 16384, and the input is a full-scale tone of amplitude 2047 exactly at the centre of channel 32 (FFT bin 1), the same in every frame.
-The filter output of every branch grows by 8188 a frame and saturates from frame 4 on, so the FFT sees a clipped tone.
+The filter output of branch b in frame n is 4(n + 1) times its input sample until it saturates, which it does in most branches from frame 4 on, so the FFT sees a clipped tone.
 Its butterflies then round sums such as 131070 to 32768 and saturate, and a rotation by W(8) of a scaled point of 32767 + 32767j saturates to 32767 + 0j.
 The model counts 616 saturated filter outputs, 154 saturated butterfly outputs and 120 saturated twiddle products.
 Channel 32 drains 32767 + 0j from frame 4 on.

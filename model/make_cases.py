@@ -38,7 +38,16 @@ def event_line(event):
             | (int(event.record) << 32) | event.data)
 
 
+def check_latencies(name, events):
+    for event in events:
+        drain = model.FRAME_CLOCKS * event.frame + model.DRAIN_EDGE + 2 * event.channel
+        last_word = model.FRAME_CLOCKS * event.frame + model.LAST_WORD_EDGE
+        if event.edge - drain != 8 or event.edge - 2 * event.channel - last_word != 380:
+            raise RuntimeError(f"{name}: slot load at offset {event.edge} breaks the latency figures")
+
+
 def write_datapath_case(directory, name, case, result):
+    check_latencies(name, result.events)
     frames = len(case["words"]) // model.WORDS
     records = sum(1 for event in result.events if event.record)
     last_edge = model.FRAME_CLOCKS * (frames - 1) + model.OUTPUT_EDGE + 2 * 63
@@ -95,7 +104,6 @@ def quantize_words(signal):
 
 
 def find_neighbor(rng, channel, slot):
-    """Draw MAC addresses until one hashes to the wanted channel."""
     while True:
         mac = int(rng.integers(0, 1 << 63, dtype=np.uint64)) | (int(rng.integers(0, 2)) << 63)
         timing = model.timing_word(slot, int(rng.integers(0, 15)), 15 + int(rng.integers(0, 241)))

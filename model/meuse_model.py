@@ -66,7 +66,6 @@ def pack_word(samples_i, samples_q):
 
 
 def unpack_words(words):
-    """Return I and Q arrays of shape (frames, 64) from 48-bit input words."""
     frames = len(words) // WORDS
     samples_i = np.zeros((frames, CHANNELS), dtype=np.int64)
     samples_q = np.zeros((frames, CHANNELS), dtype=np.int64)
@@ -150,7 +149,7 @@ def pass_addresses(stage, group):
 
 
 def transform_page(page, counter=None):
-    """Three radix-4 passes over a page of 32 words, each word a pair of (I, Q) points."""
+    # a word is a pair of (I, Q) points, point 2p in half 0
     memory = [list(word) for word in page]
     for stage in range(3):
         result = [None] * WORDS
@@ -195,7 +194,6 @@ def channel_position(channel):
 
 
 def fft_frames(filter_i, filter_q, counter=None):
-    """Return drained samples (frames, 64 channels) as I and Q arrays."""
     frames = filter_i.shape[0]
     drain_i = np.zeros((frames, CHANNELS), dtype=np.int64)
     drain_q = np.zeros((frames, CHANNELS), dtype=np.int64)
@@ -220,7 +218,6 @@ class DetectorConfig:
 
 
 def detect_frames(drain_i, drain_q, config):
-    """Return detect flags (frames, 64) and the per-frame power after each update."""
     frames = drain_i.shape[0]
     history = np.zeros((4, CHANNELS), dtype=np.int64)
     previous_i = [0] * CHANNELS
@@ -303,7 +300,6 @@ def tick_entry(timing):
 
 
 def expected_map(entries):
-    """entries: {index: (timing, mac)}; returns the 64-bit expected-channel map."""
     result = 0
     for timing, mac in entries.values():
         if timing & 0xFF:
@@ -316,10 +312,8 @@ def tick_due(time_base, next_tick):
 
 
 def run_tracker(entries, writes, start_time, steps, step_us=1000):
-    """Step the time base and return the table and map after each step.
-
-    entries: {index: (timing, mac)}; writes: {step: [(index, timing, mac)]}, each
-    landing after that step's write-back. Element 0 is the state before the first step."""
+    # A firmware write of a step lands after that step's write-back, so it is
+    # applied after the tick. Element 0 is the state before the first step.
     table = dict(entries)
     next_tick = (start_time + 1000) & MASK32
     snapshots = [(dict(table), expected_map(table))]
@@ -351,10 +345,9 @@ class SlotEvent:
 
 
 def steer(detects, drain_i, drain_q, channel_map, reserve, releases):
-    """Run the allocator over every input frame.
-
-    releases is a list of (edge offset, mask) with the edge at which the pulse is
-    sampled. Returns the slot output events and the final DROP_COUNT."""
+    # A release offset is the edge that samples the pulse. The grant register
+    # loads at the decision edge and the outputs one edge later, so a release
+    # sampled at a decision edge cancels that grant and its record.
     frames = detects.shape[0]
     reserve = min(reserve & 0xF, SLOTS)
     actions = []
@@ -423,10 +416,8 @@ def run_datapath(words, prototype, taps, config, channel_map, reserve, releases)
 # PROTOTYPE FILTER
 
 def design_prototype(taps=8, beta=7.0):
-    """Windowed sinc with its cutoff at half the channel spacing, in table order.
-
-    The branch sum runs forward through each block of 64 samples, so the table
-    holds every block of the lowpass g reversed: h(64t + b) = g(64t + 63 - b)."""
+    # The branch sum runs forward through each block of 64 samples, so the table
+    # holds every block of the lowpass g reversed: h(64t + b) = g(64t + 63 - b).
     length = CHANNELS * taps
     j = np.arange(length)
     lowpass = np.kaiser(length, beta) * np.sinc((j - (length - 1) / 2.0) / CHANNELS)
