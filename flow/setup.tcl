@@ -1,0 +1,117 @@
+# DESIGN
+set design meuse_mcr
+set flow_dir [file dirname [file normalize [info script]]]
+set root_dir [file dirname $flow_dir]
+if {![info exists build_dir]} {
+  set build_dir $root_dir/build/flow
+}
+
+# KIT
+set platform_dir /opt/orfs/flow/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set stdcell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set stdcell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set stdcell_lib(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set stdcell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# MACROS
+set macro_masters {
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x16_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set macro_corner(slow) slow_1p08V_125C
+set macro_corner(typ) typ_1p20V_25C
+set macro_corner(fast) fast_1p32V_m55C
+
+# The platform's copy of the 256x48 Liberty gives A_DOUT a max_capacitance of
+# 6.4e-14 pF, which stops repair_design, so every macro view comes from the kit.
+proc macro_view {master kind {corner ""}} {
+  if {$kind eq "lef"} {
+    set path $::sram_dir/lef/$master.lef
+  } else {
+    set path $::sram_dir/lib/${master}_$::macro_corner($corner).lib
+  }
+  if {![file exists $path]} {
+    error "no $kind view of $master"
+  }
+  return $path
+}
+
+# CELLS
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set scan_twin {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# SYNTHESIS
+set clk_period_ps 7102
+
+# FLOORPLAN
+set target_utilization 0.53
+set aspect_ratio 1.5                ;# width over height
+set keepout_fraction 0.25           ;# side of the northwest square over the core height
+set macro_channel 40.0
+set die_margin_x 10.08             ;# 21 sites
+set die_margin_y 11.34             ;# 3 rows
+set site_width 0.48
+set row_height 3.78
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# PLACEMENT
+set place_density 0.62
+set thread_count 8
+
+# OPENROAD SESSION
+proc read_physical_views {} {
+  read_lef $::tech_lef
+  read_lef $::stdcell_lef
+  foreach master $::macro_masters {
+    read_lef [macro_view $master lef]
+  }
+}
+
+proc read_timing_views {} {
+  read_liberty $::stdcell_lib(slow)
+  foreach master $::macro_masters {
+    read_liberty [macro_view $master lib slow]
+  }
+}
+
+# Every stage reads the SDC this way, so that a name which matches nothing stops the flow.
+proc read_constraints {sdc} {
+  utl::teeFileBegin $::build_dir/read_sdc.log
+  read_sdc $sdc
+  utl::teeFileEnd
+  set log [open $::build_dir/read_sdc.log]
+  set text [read $log]
+  close $log
+  if {[regexp -line {^\[(WARNING|ERROR) STA.*$} $text line]} {
+    error "constraints: $line"
+  }
+}
+
+proc load_stage {odb} {
+  set_thread_count $::thread_count
+  read_db $odb
+  read_timing_views
+  read_constraints $::root_dir/constraints/func.sdc
+  source $::platform_dir/setRC.tcl
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

@@ -1,0 +1,66 @@
+yosys -import
+source [file dirname [info script]]/setup.tcl
+
+set taps $::env(TAPS)
+set out $::env(SYNTH_OUT)
+set hierarchical [expr {[info exists ::env(SYNTH_HIERARCHY)] && $::env(SYNTH_HIERARCHY)}]
+file mkdir $out
+
+# LIBRARIES
+read_liberty -lib -overwrite $stdcell_lib(slow)
+foreach master $macro_masters {
+  read_liberty -lib [macro_view $master lib slow]
+}
+
+# RTL
+set sources [lsort [glob $root_dir/rtl/*.sv]]
+read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $design -G TAPS=$taps {*}$sources
+hierarchy -check -top $design
+chformal -remove
+delete {t:$print}
+
+# GENERIC SYNTHESIS
+if {$hierarchical} {
+  synth -top $design -run :fine
+} else {
+  synth -top $design -flatten -run :fine
+}
+synth -top $design -run fine:check
+opt -purge
+
+# Flip-flops take the names of their registers, which the scan stitching and
+# the crossing checks read.
+yosys rename -wire {t:$_*DFF*}
+
+# MAPPING
+set dont_use {}
+foreach cell $dont_use_cells {
+  lappend dont_use -dont_use $cell
+}
+dfflibmap -liberty $stdcell_lib(slow) {*}$dont_use
+opt
+
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell sg13g2_buf_4"
+puts $constraints "set_load 6.0"
+close $constraints
+
+# The ABC script maps for delay, because the default script leaves the
+# products about a nanosecond slower on this kit.
+abc -script $flow_dir/abc.script -liberty $stdcell_lib(slow) {*}$dont_use -D $clk_period_ps -constr $out/abc.constr
+setundef -zero
+splitnets
+opt_clean -purge
+
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf sg13g2_buf_1 A X
+
+# REPORTS
+tee -o $out/synth_check.txt check -mapped
+tee -o $out/synth_stat.txt stat -liberty $stdcell_lib(slow)
+tee -q -o $out/synth_stat.json stat -json -liberty $stdcell_lib(slow)
+check -assert -mapped
+
+if {!$hierarchical} {
+  write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
+}
