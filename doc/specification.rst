@@ -101,7 +101,8 @@ Macro schedule
 
 Each macro has exactly one owner in every clock.
 The table gives the running schedule.
-While the frame engine is stopped, every clock of the filter and FFT macros belongs to the clearing pass, and every clock of the coefficient, detector state, MAC and timing macros belongs to firmware (the timing table only when no write-back is in progress).
+While the frame engine is stopped, the filter and FFT macros are used only by the clearing pass, and every clock of the coefficient and detector state macros belongs to firmware.
+The tracker macros follow the enable bit instead: while it is clear, every clock of the MAC and timing macros belongs to firmware (the timing table only when no write-back is in progress).
 
 .. list-table::
    :header-rows: 1
@@ -245,6 +246,7 @@ Samples of frames before frame 0 are zero, because the clearing pass zeroes the 
 Coefficient word ``{t, w}`` (address ``32t + w``) holds ``h(64t + 2w)`` in bits 15:0 and ``h(64t + 2w + 1)`` in bits 31:16.
 Lane 0 computes branch 2w and lane 1 branch 2w+1, so both lanes share one history word and one coefficient word in each clock.
 Each 12 x 16 product spans two register stages, and both lanes keep the same depth.
+Because the newest sample of a branch meets ``h(b)``, the table holds each block of 64 coefficients of a lowpass prototype in reverse order, so that the sum is the usual polyphase convolution.
 The pair of results is written to FFT memory 0 as one word ``{y(n, 2w+1), y(n, 2w)}`` at fill-page address w.
 The result is ready in word cycle 15 for every ``TAPS``.
 
@@ -366,6 +368,7 @@ The new power is ``P' = P - (P >> 4) + (e >> 4)``, which cannot exceed 2\ :sup:`
 A detect fires when ``popcount(history' xor SFD0) <= THRESHOLD`` or ``popcount(history' xor SFD1) <= THRESHOLD``, and ``P' >= POWER_FLOOR``.
 The state word is written back as ``{P', xI, xQ}`` (power in bits 63:32).
 The power floor resets to zero, which disables it.
+The state and history words keep their last values when the frame engine stops, so ``POWER`` still reads the last frame, and the clearing pass of the next rising enable zeroes them.
 On noise a 16-bit history lies within distance 3 of one of the two SFD values 2.1% of the time, so firmware sets the floor above the noise level, and a demodulator that finds no header releases its slot.
 
 The detect latency is exactly 8 clocks for every channel, which is the requirement's limit, so no stage can be added.
@@ -464,6 +467,7 @@ No sample of the old channel is loaded at edge E+1 or later, and a grant at edge
 A release and a detect that meet on one slot are therefore resolved by the release first.
 If the released slot held the detected channel, the channel is allocated afresh under the rules above and gets a new start record.
 A grant made at edge E whose slot is released by a pulse sampled at edge E is dropped with its start record, because the release takes effect before the record is loaded.
+Such a grant does not count in ``DROP_COUNT``, which counts only detects refused by the rules above (one count for every refused detect, so a channel refused in consecutive frames counts each time).
 A release of a free slot has no effect.
 
 Register slave and bridge
