@@ -479,12 +479,11 @@ module mcr_fft (
     end
   end
 
-  // BUTTERFLY STAGE A
-  logic               stage_a_load;
-  logic               stage_a_valid;
-  logic [1:0]         stage_a_pass;
-  logic [2:0]         stage_a_group;
-  logic               stage_a_clk;
+  // BUTTERFLY SUMS
+  logic               sums_load;
+  logic               sums_clk;
+  logic [1:0]         sums_pass;
+  logic [2:0]         sums_group;
   logic signed [16:0] sum02_real [2];
   logic signed [16:0] sum02_imag [2];
   logic signed [16:0] diff02_real [2];
@@ -494,18 +493,18 @@ module mcr_fft (
   logic signed [16:0] diff13_real [2];
   logic signed [16:0] diff13_imag [2];
 
-  assign stage_a_load = arrive.valid && arrive.word == 2'd3;
+  assign sums_load = arrive.valid && arrive.word == 2'd3;
 
-  mcr_clock_gate u_gate_stage_a (
+  mcr_clock_gate u_gate_sums (
     .clk,
-    .enable      (stage_a_load),
+    .enable      (sums_load),
     .test_enable (scan_en),
-    .gated_clk   (stage_a_clk)
+    .gated_clk   (sums_clk)
   );
 
-  always_ff @(posedge stage_a_clk) begin
-    stage_a_pass <= arrive.pass;
-    stage_a_group <= arrive.group;
+  always_ff @(posedge sums_clk) begin
+    sums_pass <= arrive.pass;
+    sums_group <= arrive.group;
     for (int b = 0; b < 2; b++) begin
       sum02_real[b] <= 17'(input_real[b][0]) + 17'(input_real[b][2]);
       sum02_imag[b] <= 17'(input_imag[b][0]) + 17'(input_imag[b][2]);
@@ -518,76 +517,79 @@ module mcr_fft (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage_a_valid <= 1'b0;
-    end else begin
-      stage_a_valid <= stage_a_load;
-    end
-  end
-
-  // BUTTERFLY STAGE B
-  // Output q of butterfly b, with b1 = a0 - j a1 - a2 + j a3 and b3 = a0 + j a1 - a2 - j a3.
-  logic               stage_b_clk;
-  logic signed [17:0] output_real [2][4];
-  logic signed [17:0] output_imag [2][4];
-
-  mcr_clock_gate u_gate_stage_b (
-    .clk,
-    .enable      (stage_a_valid),
-    .test_enable (scan_en),
-    .gated_clk   (stage_b_clk)
-  );
-
-  always_ff @(posedge stage_b_clk) begin
-    for (int b = 0; b < 2; b++) begin
-      output_real[b][0] <= 18'(sum02_real[b]) + 18'(sum13_real[b]);
-      output_imag[b][0] <= 18'(sum02_imag[b]) + 18'(sum13_imag[b]);
-      output_real[b][1] <= 18'(diff02_real[b]) + 18'(diff13_imag[b]);
-      output_imag[b][1] <= 18'(diff02_imag[b]) - 18'(diff13_real[b]);
-      output_real[b][2] <= 18'(sum02_real[b]) - 18'(sum13_real[b]);
-      output_imag[b][2] <= 18'(sum02_imag[b]) - 18'(sum13_imag[b]);
-      output_real[b][3] <= 18'(diff02_real[b]) - 18'(diff13_imag[b]);
-      output_imag[b][3] <= 18'(diff02_imag[b]) + 18'(diff13_real[b]);
-    end
-  end
-
   // POINT SEQUENCE
-  // The eight outputs of a group enter the multiplier in write order, one a clock.
+  // The eight outputs of a group leave the sums in write order, one a clock, and the
+  // next group's sums load in the clock that takes the last one. The output selects
+  // are decoded a clock ahead to keep the pass decode out of the adder path.
   logic       point_active;
   logic [2:0] point_index;
-  logic [1:0] point_pass;
-  logic [2:0] point_group;
-  logic       point_clk;
+  logic       point_butterfly;
+  logic [1:0] point_output;
+  logic [2:0] next_point;
+  logic [1:0] next_point_pass;
+
+  assign next_point = sums_load ? 3'd0 : point_index + 3'd1;
+  assign next_point_pass = sums_load ? arrive.pass : sums_pass;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       point_active <= 1'b0;
       point_index <= '0;
-    end else if (stage_a_valid) begin
-      point_active <= 1'b1;
-      point_index <= '0;
-    end else if (point_active) begin
-      point_active <= point_index != 3'd7;
-      point_index <= point_index + 3'd1;
+      point_butterfly <= 1'b0;
+      point_output <= '0;
+    end else if (sums_load || point_active) begin
+      point_active <= sums_load || point_index != 3'd7;
+      point_index <= next_point;
+      point_butterfly <= next_point_pass == 2'd2 ? next_point[2] : next_point[0];
+      point_output <= next_point_pass == 2'd2 ? next_point[1:0] : next_point[2:1];
     end
   end
 
-  mcr_clock_gate u_gate_point (
+  // BUTTERFLY OUTPUT
+  // Output q adds a0 + a2 or a0 - a2 to a1 + a3 or -j (a1 - a3), and subtracts for q = 2 and 3.
+  logic               output_valid;
+  logic               output_odd;
+  logic               output_clk;
+  logic signed [16:0] first_real;
+  logic signed [16:0] first_imag;
+  logic signed [16:0] second_real;
+  logic signed [16:0] second_imag;
+  logic               subtract_real;
+  logic               subtract_imag;
+  logic signed [17:0] output_real;
+  logic signed [17:0] output_imag;
+  logic [5:0]         output_exponent;
+
+  always_comb begin
+    if (point_output[0]) begin
+      first_real = diff02_real[point_butterfly];
+      first_imag = diff02_imag[point_butterfly];
+      second_real = diff13_imag[point_butterfly];
+      second_imag = diff13_real[point_butterfly];
+    end else begin
+      first_real = sum02_real[point_butterfly];
+      first_imag = sum02_imag[point_butterfly];
+      second_real = sum13_real[point_butterfly];
+      second_imag = sum13_imag[point_butterfly];
+    end
+    subtract_real = point_output[1];
+    subtract_imag = point_output[1] ^ point_output[0];
+  end
+
+  mcr_clock_gate u_gate_output (
     .clk,
-    .enable      (stage_a_valid),
+    .enable      (point_active),
     .test_enable (scan_en),
-    .gated_clk   (point_clk)
+    .gated_clk   (output_clk)
   );
 
-  always_ff @(posedge point_clk) begin
-    point_pass <= stage_a_pass;
-    point_group <= stage_a_group;
+  always_ff @(posedge output_clk) begin
+    output_real <= subtract_real ? 18'(first_real) - 18'(second_real) : 18'(first_real) + 18'(second_real);
+    output_imag <= subtract_imag ? 18'(first_imag) - 18'(second_imag) : 18'(first_imag) + 18'(second_imag);
+    output_exponent <= twiddle_exponent(sums_pass, sums_group, point_index);
   end
 
   // SCALE AND TWIDDLE
-  logic               point_butterfly;
-  logic [1:0]         point_output;
   logic               scale_valid;
   logic               scale_odd;
   logic               scale_clk;
@@ -596,20 +598,17 @@ module mcr_fft (
   logic signed [15:0] twiddle_real;
   logic signed [15:0] twiddle_imag;
 
-  assign point_butterfly = point_pass == 2'd2 ? point_index[2] : point_index[0];
-  assign point_output = point_pass == 2'd2 ? point_index[1:0] : point_index[2:1];
-
   mcr_clock_gate u_gate_scale (
     .clk,
-    .enable      (point_active),
+    .enable      (output_valid),
     .test_enable (scan_en),
     .gated_clk   (scale_clk)
   );
 
   always_ff @(posedge scale_clk) begin
-    scale_real <= round_scale(output_real[point_butterfly][point_output]);
-    scale_imag <= round_scale(output_imag[point_butterfly][point_output]);
-    {twiddle_real, twiddle_imag} <= twiddle(twiddle_exponent(point_pass, point_group, point_index));
+    scale_real <= round_scale(output_real);
+    scale_imag <= round_scale(output_imag);
+    {twiddle_real, twiddle_imag} <= twiddle(output_exponent);
   end
 
   // MULTIPLIER STAGE 1
@@ -718,6 +717,8 @@ module mcr_fft (
   // POINT PIPELINE FLAGS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      output_valid <= 1'b0;
+      output_odd <= 1'b0;
       scale_valid <= 1'b0;
       scale_odd <= 1'b0;
       multiply1_valid <= 1'b0;
@@ -727,8 +728,10 @@ module mcr_fft (
       multiply3_valid <= 1'b0;
       multiply3_odd <= 1'b0;
     end else begin
-      scale_valid <= point_active;
-      scale_odd <= point_index[0];
+      output_valid <= point_active;
+      output_odd <= point_index[0];
+      scale_valid <= output_valid;
+      scale_odd <= output_odd;
       multiply1_valid <= scale_valid;
       multiply1_odd <= scale_odd;
       multiply2_valid <= multiply1_valid;
@@ -740,7 +743,8 @@ module mcr_fft (
 
   // SCHEDULE CHECKS
   always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+    end else begin
       assert (!(filter_write_next && memory0_transform_next));
       assert (!(drain_next && memory1_transform_next));
       assert (!(filter_write_next && !next_cycle[0]));
