@@ -329,44 +329,23 @@ module mcr_pfb #(
     end
   end
 
-  // PRODUCT STAGE 2
-  logic               product2_valid;
-  logic               product2_first;
-  logic               product2_last;
-  logic               product2_clk;
-  logic signed [27:0] product_real [2];
-  logic signed [27:0] product_imag [2];
-
-  mcr_clock_gate u_gate_product2 (
-    .clk,
-    .enable      (product1_valid),
-    .test_enable (scan_en),
-    .gated_clk   (product2_clk)
-  );
-
-  always_ff @(posedge product2_clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      product_real[lane] <= {real_by_high[lane], 8'd0} + 28'(real_by_low[lane]);
-      product_imag[lane] <= {imag_by_high[lane], 8'd0} + 28'(imag_by_low[lane]);
-    end
-  end
-
   // ACCUMULATORS
+  // The second product stage adds both partial products into the running sum.
   logic               sum_clk;
   logic signed [30:0] sum_real [2];
   logic signed [30:0] sum_imag [2];
 
   mcr_clock_gate u_gate_sum (
     .clk,
-    .enable      (product2_valid),
+    .enable      (product1_valid),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
 
   always_ff @(posedge sum_clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      sum_real[lane] <= (product2_first ? 31'd0 : sum_real[lane]) + 31'(product_real[lane]);
-      sum_imag[lane] <= (product2_first ? 31'd0 : sum_imag[lane]) + 31'(product_imag[lane]);
+      sum_real[lane] <= (product1_first ? 31'd0 : sum_real[lane]) + (31'(real_by_high[lane]) <<< 8) + 31'(real_by_low[lane]);
+      sum_imag[lane] <= (product1_first ? 31'd0 : sum_imag[lane]) + (31'(imag_by_high[lane]) <<< 8) + 31'(imag_by_low[lane]);
     end
   end
 
@@ -376,23 +355,17 @@ module mcr_pfb #(
       product1_valid <= 1'b0;
       product1_first <= 1'b0;
       product1_last <= 1'b0;
-      product2_valid <= 1'b0;
-      product2_first <= 1'b0;
-      product2_last <= 1'b0;
     end else begin
       product1_valid <= running && tap_arrive;
       product1_first <= tap_arrive_index == 3'd0;
       product1_last <= tap_arrive_index == 3'(TAPS - 1);
-      product2_valid <= running && product1_valid;
-      product2_first <= product1_first;
-      product2_last <= product1_last;
     end
   end
 
   // RESULT TIMING
-  // The last sum is ready in word cycle 6 + TAPS and is held until the next word's first tap,
+  // The last sum is ready in word cycle 5 + TAPS and is held until the next word's first tap,
   // so it is rounded in word cycle 14 for every TAPS.
-  logic [8-TAPS:0] sum_delay;
+  logic [9-TAPS:0] sum_delay;
   logic            round_now;
   logic            result_clk;
 
@@ -401,15 +374,15 @@ module mcr_pfb #(
       sum_delay <= '0;
       filter_result_valid <= 1'b0;
     end else begin
-      sum_delay[0] <= running && product2_valid && product2_last;
-      for (int i = 1; i <= 8 - TAPS; i++) begin
+      sum_delay[0] <= running && product1_valid && product1_last;
+      for (int i = 1; i <= 9 - TAPS; i++) begin
         sum_delay[i] <= running && sum_delay[i - 1];
       end
       filter_result_valid <= running && round_now;
     end
   end
 
-  assign round_now = sum_delay[8 - TAPS];
+  assign round_now = sum_delay[9 - TAPS];
 
   // RESULT
   mcr_clock_gate u_gate_result (
@@ -425,7 +398,8 @@ module mcr_pfb #(
 
   // SCHEDULE CHECKS
   always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+    end else begin
       assert (!(word_strobe && tap_next));
       assert (!(clearing && (word_strobe || tap_next)));
       assert (!(tap_next && firmware_next));
