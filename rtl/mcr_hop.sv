@@ -400,8 +400,8 @@ module mcr_hop (
   );
 
   // EXPECTED-CHANNEL MAP
-  // Entry i leaves the hash in tracker cycle i + 7, so the new map is cleared in
-  // cycle 6 and complete in cycle 263, ahead of the swap into cycle 270.
+  // Entry i leaves the hash in tracker cycle i + 9, so the new map is cleared in
+  // cycle 8 and complete in cycle 265, ahead of the swap into cycle 270.
   logic        sweep_whole;              // every read of this sweep was issued
   logic        map_clear;
   logic        map_swap;
@@ -417,7 +417,7 @@ module mcr_hop (
     end
   end
 
-  assign map_clear = tracker_cycle == 9'd6;
+  assign map_clear = tracker_cycle == 9'd8;
   assign map_swap = tracker_cycle == 9'd269 && sweep_whole;
 
   mcr_clock_gate u_new_map_gate (

@@ -16,18 +16,22 @@ module mcr_hop_hash (
     return (value << amount) | (value >> (32 - amount));
   endfunction
 
+  // Each mixing line ends in a 32-bit subtraction of about 3.8 ns at the slow
+  // corner after synthesis, so a stage takes one full line. The last two lines
+  // only need their low bits and share a stage.
+
   // VALID PIPELINE
-  logic [4:0] valid;
+  logic [6:0] valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[3:0], key_valid};
+      valid <= {valid[5:0], key_valid};
     end
   end
 
-  assign channel_valid = valid[4];
+  assign channel_valid = valid[6];
 
   // STAGE 0: KEY ADDITION
   logic [31:0] a0;
@@ -40,60 +44,80 @@ module mcr_hop_hash (
     c0 <= Initial + key2;
   end
 
-  // STAGE 1: MIX LINES 1 AND 2
-  logic [31:0] c1_mix;
-  logic [31:0] a1_mix;
+  // STAGE 1: c ^= b; c -= rot(b, 14)
   logic [31:0] a1;
   logic [31:0] b1;
   logic [31:0] c1;
 
-  assign c1_mix = (c0 ^ b0) - rot(b0, 14);
-  assign a1_mix = (a0 ^ c1_mix) - rot(c1_mix, 11);
-
   always_ff @(posedge clk) begin
-    a1 <= a1_mix;
+    a1 <= a0;
     b1 <= b0;
-    c1 <= c1_mix;
+    c1 <= (c0 ^ b0) - rot(b0, 14);
   end
 
-  // STAGE 2: MIX LINES 3 AND 4
-  logic [31:0] b2_mix;
-  logic [31:0] c2_mix;
+  // STAGE 2: a ^= c; a -= rot(c, 11)
   logic [31:0] a2;
   logic [31:0] b2;
   logic [31:0] c2;
 
-  assign b2_mix = (b1 ^ a1) - rot(a1, 25);
-  assign c2_mix = (c1 ^ b2_mix) - rot(b2_mix, 16);
-
   always_ff @(posedge clk) begin
-    a2 <= a1;
-    b2 <= b2_mix;
-    c2 <= c2_mix;
+    a2 <= (a1 ^ c1) - rot(c1, 11);
+    b2 <= b1;
+    c2 <= c1;
   end
 
-  // STAGE 3: MIX LINES 5 AND 6
-  // Only the low six bits of the last line are kept, and they need c[5:0] and
-  // b[13:0], so both are cut here.
-  logic [31:0] a3_mix;
-  logic [13:0] b3_mix;
+  // STAGE 3: b ^= a; b -= rot(a, 25)
+  logic [31:0] a3;
+  logic [31:0] b3;
+  logic [31:0] c3;
+
+  always_ff @(posedge clk) begin
+    a3 <= a2;
+    b3 <= (b2 ^ a2) - rot(a2, 25);
+    c3 <= c2;
+  end
+
+  // STAGE 4: c ^= b; c -= rot(b, 16)
+  // From here b is needed in bits 13:0 only.
+  logic [31:0] a4;
+  logic [13:0] b4;
+  logic [31:0] c4;
+
+  always_ff @(posedge clk) begin
+    a4 <= a3;
+    b4 <= b3[13:0];
+    c4 <= (c3 ^ b3) - rot(b3, 16);
+  end
+
+  // STAGE 5: a ^= c; a -= rot(c, 4)
+  // The next line reads a in bits 13:0 and, rotated, in bits 31:18.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [13:0] b3;                       // bits 7:6 are not needed
+  logic [31:0] a5_mix;                   // bits 17:14 are not needed
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [5:0]  c3;
+  logic [13:0] a5_low;
+  logic [13:0] a5_high;
+  logic [13:0] b5;
+  logic [5:0]  c5;
 
-  assign a3_mix = (a2 ^ c2) - rot(c2, 4);
-  assign b3_mix = 14'((b2 ^ a3_mix) - rot(a3_mix, 14));
+  assign a5_mix = (a4 ^ c4) - rot(c4, 4);
 
   always_ff @(posedge clk) begin
-    b3 <= b3_mix;
-    c3 <= c2[5:0];
+    a5_low <= a5_mix[13:0];
+    a5_high <= a5_mix[31:18];
+    b5 <= b4;
+    c5 <= c4[5:0];
   end
 
-  // STAGE 4: MIX LINE 7, MODULO 64
+  // STAGE 6: b ^= a; b -= rot(a, 14); c ^= b; c -= rot(b, 24), MODULO 64
   // The low six bits of rot(b, 24) are b[13:8].
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [13:0] b6_mix;                   // bits 7:6 are not needed
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign b6_mix = (b5 ^ a5_low) - a5_high;
+
   always_ff @(posedge clk) begin
-    channel <= (c3 ^ b3[5:0]) - b3[13:8];
+    channel <= (c5 ^ b6_mix[5:0]) - b6_mix[13:8];
   end
 
 endmodule
