@@ -1,0 +1,31 @@
+source [file dirname [info script]]/setup.tcl
+
+load_stage $build_dir/2_2_grid.odb
+set_dont_use $dont_use_cells
+
+# PORT BUFFERS
+# buffer_ports skips the inputs held by case analysis, and insert_buffer
+# crashes on a port net, so the scan controls get their buffers by odb.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach port {scan_en scan_mode} {
+  set port_net [$block findNet $port]
+  set buffered [odb::dbNet_create $block ${port}_buffered]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  set buffer [odb::dbInst_create $block $buffer_master input_$port]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $buffered
+}
+
+# GLOBAL PLACEMENT
+global_placement -density $place_density -timing_driven
+
+# SCAN CHAINS
+source $flow_dir/scan_stitch.tcl
+estimate_parasitics -placement
+
+write_db $build_dir/3_1_global.odb
