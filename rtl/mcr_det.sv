@@ -270,7 +270,7 @@ module mcr_det (
   logic signed [23:0] qq_high;           // xQ xQ
   logic signed [24:0] qq_low;
   logic [31:0] sample_3;
-  logic [31:0] power_decay_3;
+  logic [31:0] power_3;
   logic [31:0] power_decay_4;
   logic [14:0] history_3;
   logic [14:0] history_4;
@@ -290,7 +290,7 @@ module mcr_det (
     qq_high <= sample_q * $signed(sample_q[15:8]);
     qq_low <= sample_q * $signed({1'b0, sample_q[7:0]});
     sample_3 <= {sample_i, sample_q};
-    power_decay_3 <= state_q[63:32] - {4'd0, state_q[63:36]};
+    power_3 <= state_q[63:32];
     history_3 <= history_q[14:0];
   end
 
@@ -307,7 +307,7 @@ module mcr_det (
     im_positive <= discriminator > 0;
     energy_scaled <= 28'(energy >> 4);
     sample_4 <= sample_3;
-    power_decay_4 <= power_decay_3;
+    power_decay_4 <= power_3 - {4'd0, power_3[31:4]};
     history_4 <= history_3;
   end
 
