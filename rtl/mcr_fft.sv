@@ -558,7 +558,8 @@ module mcr_fft (
   logic               subtract_imag;
   logic signed [17:0] output_real;
   logic signed [17:0] output_imag;
-  logic [5:0]         output_exponent;
+  logic signed [15:0] output_twiddle_real;
+  logic signed [15:0] output_twiddle_imag;
 
   always_comb begin
     if (point_output[0]) begin
@@ -586,17 +587,26 @@ module mcr_fft (
   always_ff @(posedge output_clk) begin
     output_real <= subtract_real ? 18'(first_real) - 18'(second_real) : 18'(first_real) + 18'(second_real);
     output_imag <= subtract_imag ? 18'(first_imag) - 18'(second_imag) : 18'(first_imag) + 18'(second_imag);
-    output_exponent <= twiddle_exponent(sums_pass, sums_group, point_index);
+    {output_twiddle_real, output_twiddle_imag} <= twiddle(twiddle_exponent(sums_pass, sums_group, point_index));
   end
 
   // SCALE AND TWIDDLE
+  // The multiplier forms three products, Wr (x + y), x (Wi - Wr) and y (Wr + Wi), so the
+  // operand sums are prepared here.
   logic               scale_valid;
   logic               scale_odd;
   logic               scale_clk;
+  logic signed [15:0] rounded_real;
+  logic signed [15:0] rounded_imag;
   logic signed [15:0] scale_real;
   logic signed [15:0] scale_imag;
+  logic signed [16:0] scale_sum;
   logic signed [15:0] twiddle_real;
-  logic signed [15:0] twiddle_imag;
+  logic signed [16:0] twiddle_difference;
+  logic signed [16:0] twiddle_sum;
+
+  assign rounded_real = round_scale(output_real);
+  assign rounded_imag = round_scale(output_imag);
 
   mcr_clock_gate u_gate_scale (
     .clk,
@@ -606,33 +616,38 @@ module mcr_fft (
   );
 
   always_ff @(posedge scale_clk) begin
-    scale_real <= round_scale(output_real);
-    scale_imag <= round_scale(output_imag);
-    {twiddle_real, twiddle_imag} <= twiddle(output_exponent);
+    scale_real <= rounded_real;
+    scale_imag <= rounded_imag;
+    scale_sum <= 17'(rounded_real) + 17'(rounded_imag);
+    twiddle_real <= output_twiddle_real;
+    twiddle_difference <= 17'(output_twiddle_imag) - 17'(output_twiddle_real);
+    twiddle_sum <= 17'(output_twiddle_real) + 17'(output_twiddle_imag);
   end
 
   // MULTIPLIER STAGE 1
-  // Each twiddle is split into a signed high byte and an unsigned low byte.
+  // Each twiddle operand is split into a signed high part and an unsigned low byte.
   logic               multiply1_valid;
   logic               multiply1_odd;
   logic               multiply1_clk;
-  logic signed [23:0] real_by_real_high;
-  logic signed [24:0] real_by_real_low;
-  logic signed [23:0] imag_by_imag_high;
-  logic signed [24:0] imag_by_imag_low;
-  logic signed [23:0] real_by_imag_high;
-  logic signed [24:0] real_by_imag_low;
-  logic signed [23:0] imag_by_real_high;
-  logic signed [24:0] imag_by_real_low;
-  logic signed [7:0]  twiddle_real_high;
-  logic signed [8:0]  twiddle_real_low;
-  logic signed [7:0]  twiddle_imag_high;
-  logic signed [8:0]  twiddle_imag_low;
+  logic signed [7:0]  real_high_part;
+  logic signed [8:0]  real_low_part;
+  logic signed [8:0]  difference_high_part;
+  logic signed [8:0]  difference_low_part;
+  logic signed [8:0]  sum_high_part;
+  logic signed [8:0]  sum_low_part;
+  logic signed [24:0] sum_by_real_high;
+  logic signed [25:0] sum_by_real_low;
+  logic signed [24:0] real_by_difference_high;
+  logic signed [24:0] real_by_difference_low;
+  logic signed [24:0] imag_by_sum_high;
+  logic signed [24:0] imag_by_sum_low;
 
-  assign twiddle_real_high = twiddle_real[15:8];
-  assign twiddle_real_low = {1'b0, twiddle_real[7:0]};
-  assign twiddle_imag_high = twiddle_imag[15:8];
-  assign twiddle_imag_low = {1'b0, twiddle_imag[7:0]};
+  assign real_high_part = twiddle_real[15:8];
+  assign real_low_part = {1'b0, twiddle_real[7:0]};
+  assign difference_high_part = twiddle_difference[16:8];
+  assign difference_low_part = {1'b0, twiddle_difference[7:0]};
+  assign sum_high_part = twiddle_sum[16:8];
+  assign sum_low_part = {1'b0, twiddle_sum[7:0]};
 
   mcr_clock_gate u_gate_multiply1 (
     .clk,
@@ -642,25 +657,24 @@ module mcr_fft (
   );
 
   always_ff @(posedge multiply1_clk) begin
-    real_by_real_high <= 24'(scale_real) * 24'(twiddle_real_high);
-    real_by_real_low <= 25'(scale_real) * 25'(twiddle_real_low);
-    imag_by_imag_high <= 24'(scale_imag) * 24'(twiddle_imag_high);
-    imag_by_imag_low <= 25'(scale_imag) * 25'(twiddle_imag_low);
-    real_by_imag_high <= 24'(scale_real) * 24'(twiddle_imag_high);
-    real_by_imag_low <= 25'(scale_real) * 25'(twiddle_imag_low);
-    imag_by_real_high <= 24'(scale_imag) * 24'(twiddle_real_high);
-    imag_by_real_low <= 25'(scale_imag) * 25'(twiddle_real_low);
+    sum_by_real_high <= 25'(scale_sum) * 25'(real_high_part);
+    sum_by_real_low <= 26'(scale_sum) * 26'(real_low_part);
+    real_by_difference_high <= 25'(scale_real) * 25'(difference_high_part);
+    real_by_difference_low <= 25'(scale_real) * 25'(difference_low_part);
+    imag_by_sum_high <= 25'(scale_imag) * 25'(sum_high_part);
+    imag_by_sum_low <= 25'(scale_imag) * 25'(sum_low_part);
   end
 
   // MULTIPLIER STAGE 2
+  // I = Wr (x + y) - y (Wr + Wi) and Q = Wr (x + y) + x (Wi - Wr). The high sums are kept
+  // modulo 2^24, which is exact once they are shifted into the 32-bit total.
   logic               multiply2_valid;
   logic               multiply2_odd;
   logic               multiply2_clk;
-  // The high sums are kept modulo 2^24, which is exact once they are shifted into the 32-bit total.
   logic signed [23:0] real_high;
-  logic signed [25:0] real_low;
+  logic signed [26:0] real_low;
   logic signed [23:0] imag_high;
-  logic signed [25:0] imag_low;
+  logic signed [26:0] imag_low;
 
   mcr_clock_gate u_gate_multiply2 (
     .clk,
@@ -670,10 +684,10 @@ module mcr_fft (
   );
 
   always_ff @(posedge multiply2_clk) begin
-    real_high <= real_by_real_high - imag_by_imag_high;
-    real_low <= 26'(real_by_real_low) - 26'(imag_by_imag_low);
-    imag_high <= real_by_imag_high + imag_by_real_high;
-    imag_low <= 26'(real_by_imag_low) + 26'(imag_by_real_low);
+    real_high <= 24'(sum_by_real_high - imag_by_sum_high);
+    real_low <= 27'(sum_by_real_low) - 27'(imag_by_sum_low);
+    imag_high <= 24'(sum_by_real_high + real_by_difference_high);
+    imag_low <= 27'(sum_by_real_low) + 27'(real_by_difference_low);
   end
 
   // MULTIPLIER STAGE 3
