@@ -42,7 +42,7 @@ synth-study:
 
 # FLOORPLAN AND GRID
 $(FLOW)/floorplan.stamp: FORCE
-	$(call stamp,flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl constraints/func.sdc,$(FLOW_CELL_AREA))
+	$(call stamp,flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl constraints/func.sdc constraints/shift.sdc,$(FLOW_CELL_AREA))
 
 $(FLOW)/2_1_floorplan.odb: $(FLOW)/synth.v $(FLOW)/floorplan.stamp
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW)/2_1_floorplan.log
@@ -57,7 +57,7 @@ floorplan: $(FLOW)/2_2_grid.odb
 
 # PLACEMENT
 $(FLOW)/global.stamp: FORCE
-	$(call stamp,flow/global_place.tcl)
+	$(call stamp,flow/global_place.tcl flow/scan_stitch.tcl)
 
 $(FLOW)/3_1_global.odb: $(FLOW)/2_2_grid.odb $(FLOW)/global.stamp
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(FLOW)/3_1_global.log
@@ -65,8 +65,22 @@ $(FLOW)/3_1_global.odb: $(FLOW)/2_2_grid.odb $(FLOW)/global.stamp
 $(FLOW)/place.stamp: FORCE
 	$(call stamp,flow/place.tcl scripts/layout_image.py)
 
+LEFS := /opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_tech.lef /opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach macro,256x48 256x32 256x16 256x64 64x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(macro)_c2_bm_bist.lef)
+
 $(FLOW)/3_place.odb: $(FLOW)/3_1_global.odb $(FLOW)/place.stamp
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW)/3_place.log
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(FLOW)/3_place.def -rd png=$(FLOW)/3_place.png -rd lefs="$(LEFS)" > $(FLOW)/3_place_image.log 2>&1
 
 global-place: $(FLOW)/3_1_global.odb
 place: $(FLOW)/3_place.odb
+
+# CI CHECKS
+# The flow runs through global placement. Each mode's constraints are read in
+# a session of their own, then the target check and sign-off's early run
+# judge the same database.
+ci-flow: $(FLOW)/3_1_global.odb
+	CHECK_ODB=$(FLOW)/3_1_global.odb CHECK_MODE=shift $(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(FLOW)/check_shift.log
+	CHECK_ODB=$(FLOW)/3_1_global.odb CHECK_MODE=func $(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(FLOW)/check_func.log
+	FLOORPLAN_ODB=$(FLOW)/2_1_floorplan.odb PLACED_ODB=$(FLOW)/3_1_global.odb $(OPENROAD) flow/check_targets.tcl 2>&1 | tee $(FLOW)/check_targets.log
+	signoff run signoff/meuse_mcr.toml --early $(FLOW)/3_1_global.odb 2>&1 | tee $(FLOW)/signoff_early.log

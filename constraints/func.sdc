@@ -33,13 +33,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # Asynchronous crossing, no hold relation.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-# RESET
-# rst_n is asserted asynchronously and released through the synchronizers,
-# so it is bounded like a crossing and has no hold relation to either clock.
-set_max_delay 7.1 -ignore_clock_latency -from [get_ports rst_n]
-# rst_n is asynchronous, see above.
-set_false_path -hold -from [get_ports rst_n]
-
 # SAMPLES AND TIME BASE
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -48,6 +41,16 @@ set_input_delay {*}$outside -max 3.2 [get_ports {rx_data[*] rx_valid}]
 set_input_delay {*}$outside -min 0.0 [get_ports {rx_data[*] rx_valid}]
 set_input_delay {*}$outside -max 3.9 [get_ports {tbase_time[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {tbase_time[*]}]
+
+# RESET
+# rst_n is asserted asynchronously and released through the synchronizers,
+# so it is bounded like a crossing and has no hold relation to either clock.
+# The zero input delay only gives the synchronizer inputs an arrival.
+set_input_delay {*}$outside 0.0 [get_ports rst_n]
+# rst_n is asynchronous and bounded to one clk period.
+set_max_delay 7.1 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is asynchronous, no hold relation.
+set_false_path -hold -from [get_ports rst_n]
 
 # SLOTS
 set_input_delay {*}$outside -max 2.8 [get_ports {slot_release[*]}]

@@ -168,12 +168,14 @@ foreach {unit master_name} $macro_table {
 
 # ROWS
 # Rows are cut under the macros, and shortened to start east of the keep-out,
-# so that no rail or cell lands in either.
+# so that no rail or cell lands in either. A row that ends within a rail's
+# width below the keep-out is shortened too, because its top rail would
+# otherwise be cut by the keep-out and leave its cells unconnected.
 cut_rows
 set keepout_row_x [expr {[dbu $core_x0] + int(ceil(($keepout_x1 - $core_x0) / $site_width - 1e-6)) * [dbu $site_width]}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [dbu $keepout_y0] || [$box xMin] >= $keepout_row_x} {
+  if {[$box yMax] < [dbu [expr {$keepout_y0 - 1.0}]] || [$box xMin] >= $keepout_row_x} {
     continue
   }
   set site [$row getSite]

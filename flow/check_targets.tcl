@@ -1,0 +1,278 @@
+# Holds a placed database and the flow settings to the floorplan and scan
+# targets. Any miss stops the script with an error.
+source [file dirname [info script]]/setup.tcl
+
+set floorplan_odb $::env(FLOORPLAN_ODB)
+set placed_odb $::env(PLACED_ODB)
+set failures {}
+
+proc fail {message} {
+  lappend ::failures $message
+  puts "TARGET FAIL $message"
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
+}
+
+# STARTING UTILIZATION
+# The outline is sized on the floorplan's cells, before repair and buffering,
+# which a session of its own reads.
+set measured [exec env UTILIZATION_ODB=$floorplan_odb openroad -no_init -exit $flow_dir/utilization.tcl 2>@1]
+if {![regexp {utilization: ([0-9.]+)%} $measured -> start_utilization]} {
+  error "no utilization measured on $floorplan_odb"
+}
+if {abs($start_utilization - 100.0 * $target_utilization) > 0.5} {
+  fail [format "starting utilization %.2f%%, target %.0f%%" $start_utilization [expr {100.0 * $target_utilization}]]
+}
+
+# PLACED DESIGN
+set_thread_count $thread_count
+read_db $placed_odb
+read_timing_views
+read_constraints $root_dir/constraints/func.sdc
+set block [ord::get_db_block]
+source $flow_dir/utilization.tcl
+
+# OUTLINE
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set ratio [expr {double([$core dx]) / [$core dy]}]
+if {abs($ratio - $aspect_ratio) > 0.01} {
+  fail [format "core aspect ratio %.3f, target %.3f" $ratio $aspect_ratio]
+}
+
+# KEEP-OUT
+# The square is rebuilt from the core and the settings, then every kind of
+# object is searched for in it. Cells are legalized in this session first,
+# because after global placement some still straddle the keep-out's edge.
+detailed_placement
+set side [expr {round($keepout_fraction * [$core dy])}]
+set keepout_x0 [$die xMin]
+set keepout_y0 [expr {[$core yMax] - $side}]
+set keepout_x1 [expr {[$core xMin] + $side}]
+set keepout_y1 [$die yMax]
+set keepout [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+set inside 0
+foreach inst [$block getInsts] {
+  if {[overlaps [$inst getBBox] {*}$keepout]} {
+    fail "instance [$inst getName] in the keep-out"
+    incr inside
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[overlaps $shape {*}$keepout]} {
+        fail "supply shape of [$net getName] in the keep-out"
+        incr inside
+        break
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [$wire getBBox] ne "NULL" && [overlaps [$wire getBBox] {*}$keepout]} {
+    fail "wire of [$net getName] in the keep-out"
+    incr inside
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      if {[overlaps $shape {*}$keepout]} {
+        fail "pin [$bterm getName] in the keep-out"
+        incr inside
+      }
+    }
+  }
+}
+foreach row [$block getRows] {
+  if {[overlaps [$row getBBox] {*}$keepout]} {
+    fail "row [$row getName] in the keep-out"
+    incr inside
+  }
+}
+set hard 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMin] <= [$core xMin] && [$box yMin] <= $keepout_y0 && [$box xMax] >= $keepout_x1 && [$box yMax] >= [$core yMax]} {
+    set hard 1
+  }
+}
+if {!$hard} {
+  fail "no placement blockage covers the keep-out"
+}
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] <= $keepout_x0 && [$box yMin] <= $keepout_y0 && [$box xMax] >= $keepout_x1 && [$box yMax] >= $keepout_y1} {
+    lappend blocked [[$box getTechLayer] getName]
+  }
+}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getName] ni $blocked} {
+    fail "no routing blockage on [$layer getName] over the keep-out"
+  }
+}
+puts [format "keep-out: %.2f um square, %d objects inside" [expr {double($side) / $dbu}] $inside]
+
+# PIN SIDES
+set sides {
+  left   {clk rst_n rx_data* rx_valid}
+  top    {tbase_time*}
+  right  {slot_*}
+  bottom {hclk ahb_* scan_*}
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set expected ""
+  foreach {side patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set expected $side
+      }
+    }
+  }
+  if {$expected eq ""} {
+    fail "port $name has no edge in the target table"
+    continue
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    fail "port $name has no pin"
+    continue
+  }
+  foreach pin $pins {
+    set box [$pin getBBox]
+    set actual [expr {[$box xMin] == [$die xMin] ? "left" : [$box xMax] == [$die xMax] ? "right" : [$box yMin] == [$die yMin] ? "bottom" : [$box yMax] == [$die yMax] ? "top" : "inside"}]
+    if {$actual ne $expected} {
+      fail "port $name on the $actual edge, target $expected"
+    }
+  }
+}
+
+# MACRO ORIENTATIONS
+# A macro turned by 90 degrees would put its Metal4 supply stripes parallel
+# to the Metal5 straps.
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_count
+    if {[$inst getOrient] ni {R0 MX MY R180}} {
+      fail "macro [$inst getName] turned to [$inst getOrient]"
+    }
+  }
+}
+if {$macro_count != 8} {
+  fail "$macro_count macros, target 8"
+}
+
+# SCAN
+# Every flip-flop is a scan flip-flop, and the chains run from scan_in to
+# scan_out through every one of them, each chain on one clock.
+set flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match *lgcp* [$master getName]]} {
+    continue
+  }
+  if {![string match sg13g2_sdf* [$master getName]]} {
+    fail "flip-flop [$inst getName] is [$master getName], not a scan flip-flop"
+    continue
+  }
+  dict set flops [$inst getName] 0
+}
+set flop_clocks {}
+foreach cell [get_cells *] {
+  if {[string match sg13g2_sdf* [get_property $cell ref_name]]} {
+    set clock_pin [get_pins -of_objects $cell -filter "is_register_clock==1"]
+    dict set flop_clocks [[sta::sta_to_db_inst $cell] getName] [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
+  }
+}
+set chained 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set clocks {}
+  set length 0
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    if {[dict get $flops [$next getName]]} {
+      fail "chain $chain loops at [$next getName]"
+      break
+    }
+    dict set flops [$next getName] 1
+    incr length
+    foreach clock [dict get $flop_clocks [$next getName]] {
+      dict set clocks $clock 1
+    }
+    set net [[$next findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+  }
+  set reaches 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_buf_4"} {
+      set output [[$inst findITerm X] getNet]
+      if {[lsearch -exact [lmap bterm [$output getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
+        set reaches 1
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_out\[$chain\]"} {
+      set reaches 1
+    }
+  }
+  if {!$reaches} {
+    fail "chain $chain does not reach scan_out\[$chain\]"
+  }
+  if {[dict size $clocks] != 1} {
+    fail "chain $chain runs on clocks [dict keys $clocks]"
+  }
+  puts "scan: chain $chain has $length flip-flops on [dict keys $clocks]"
+  incr chained $length
+}
+if {$chained != [dict size $flops]} {
+  fail "[expr {[dict size $flops] - $chained}] scan flip-flops are in no chain"
+}
+
+# ROUTING LAYERS
+set tech [ord::get_db_tech]
+lassign [split $signal_layers -] lowest highest
+if {$lowest ne "Metal2" || $highest ne "Metal5"} {
+  fail "flow routes signals on $signal_layers, target Metal2-Metal5"
+}
+set min_layer [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+set max_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+if {$min_layer ne "Metal2" || $max_layer ne "Metal5"} {
+  fail "database routes signals on $min_layer-$max_layer, target Metal2-Metal5"
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
+        fail "supply shape of [$net getName] on TopMetal2, which belongs to the chip"
+        break
+      }
+    }
+  }
+}
+
+if {[llength $failures]} {
+  error "[llength $failures] targets missed on $placed_odb"
+}
+puts [format "TARGET PASS utilization %.2f%% at the floorplan, %.2f%% placed (%.2f%% over the whole core), %d flip-flops in 8 chains" \
+  $start_utilization $utilization $core_utilization $chained]
