@@ -522,6 +522,7 @@ In ``scan_mode`` the synchronized resets are bypassed by the reset ports.
 ``ahb_hresetn`` resets the ``hclk`` domain.
 AHB releases it synchronously to ``hclk``, so the slave uses it directly, and no transfer in the first cycle after its release is lost.
 Only its copy into the ``clk`` domain is synchronized.
+That copy starts at an ``hclk`` flip-flop that ``ahb_hresetn`` clears and the next ``hclk`` edge sets, because the port itself carries the AHB input budget and would leave no time for the crossing.
 
 Either reset resets the ``clk`` half of the bridge.
 That half drops its ready flag at once, and four clocks after its release it copies the request toggle into the acknowledge toggle and raises ready again, so the toggles always restart equal and no request is replayed or invented.

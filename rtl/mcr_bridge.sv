@@ -12,6 +12,7 @@ module mcr_bridge (
   output logic [31:0] bridge_read_data,
   output logic        bridge_ready,
   output logic        bridge_reset_seen,
+  output logic        hclk_reset_n,        // ahb_hresetn retimed to hclk, for the clk copy
 
   // CLK SIDE
   input  logic        clk,
@@ -53,6 +54,17 @@ module mcr_bridge (
   input  logic        power_done,
   input  logic [31:0] power_read_data
 );
+
+  // HCLK RESET COPY
+  // The clk domain synchronizes this flop, not the port, because the port
+  // carries the AHB input budget and would leave no time for the crossing.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      hclk_reset_n <= 1'b0;
+    end else begin
+      hclk_reset_n <= 1'b1;
+    end
+  end
 
   // HCLK REQUEST TOGGLE
   logic request_toggle;

@@ -3,6 +3,7 @@ module mcr_seq (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ahb_hresetn,
+  input  logic        hclk_reset_n,
   input  logic        scan_mode,
   input  logic        enable,
   input  logic        rx_valid_q,
@@ -43,7 +44,7 @@ module mcr_seq (
     .STAGES(2)
   ) u_sync_hreset (
     .clk,
-    .d   (ahb_hresetn),
+    .d   (hclk_reset_n),
     .q   (hreset_sync_n)
   );
 

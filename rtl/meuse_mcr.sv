@@ -48,6 +48,7 @@ module meuse_mcr #(
   // RESETS AND SCHEDULE
   logic        rst_clk_n;          // clk domain reset, synchronized
   logic        rst_bridge_n;       // clk half of the bridge
+  logic        hclk_reset_n;       // ahb_hresetn retimed to hclk
   logic        enable;
   logic        running;
   logic        clearing;
@@ -117,6 +118,7 @@ module meuse_mcr #(
     .clk,
     .rst_n,
     .ahb_hresetn,
+    .hclk_reset_n,
     .scan_mode,
     .enable,
     .rx_valid_q,
@@ -305,6 +307,7 @@ module meuse_mcr #(
     .bridge_read_data,
     .bridge_ready,
     .bridge_reset_seen,
+    .hclk_reset_n,
     .clk,
     .rst_clk_n,
     .rst_bridge_n,
