@@ -1,6 +1,3 @@
-# Local build and runs of the top-level testbench under Verilator.
-# Include from the top Makefile, or run: make -f tb/bench.mk bench
-
 BENCH_DIR    ?= build/tb
 BENCH_TESTS  ?= workload registers_tables slots cadence reset_clk reset_ahb reset_write tracker startup overflow
 PDK_ROOT     ?= /opt/pdk
@@ -19,7 +16,7 @@ bench-build: $(BENCH_DIR)/meuse_mcr_tb
 
 $(BENCH_DIR)/meuse_mcr_tb: $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --output-split 20000 \
 	  --timescale 1ns/1ps +define+FUNCTIONAL -Itb \
 	  --top-module meuse_mcr_tb --Mdir $(BENCH_DIR)/obj -o ../meuse_mcr_tb \
 	  $(BENCH_MODELS) $(BENCH_SOURCES)
@@ -27,7 +24,7 @@ $(BENCH_DIR)/meuse_mcr_tb: $(BENCH_SOURCES) $(BENCH_INCLUDES)
 bench: bench-build
 	@status=0; for t in $(BENCH_TESTS); do \
 	  $(BENCH_DIR)/meuse_mcr_tb +test=$$t +period_ns=7.102 > $(BENCH_DIR)/$$t.log 2>&1; \
-	  last=$$(tail -n 1 $(BENCH_DIR)/$$t.log); \
-	  printf '%-18s %s\n' $$t "$$last"; \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$t.log | tail -n 1); \
+	  printf '%-18s %-11s %s\n' $$t "$$last" "$$(grep -c 'CHECK FAIL' $(BENCH_DIR)/$$t.log) failed checks"; \
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
 	done; exit $$status

@@ -9,7 +9,7 @@
 
   // Single transfer with an address phase and a data phase.  It starts at the next falling
   // hclk edge and returns at the falling edge before the rising edge that ends its data phase.
-  task automatic ahb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+  task automatic ahb_transfer(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                             input logic [2:0] size, input int bound, input string kind,
                             output logic [31:0] rdata, output ahb_status_t status);
     int waits;
@@ -79,12 +79,48 @@
     end
   endtask
 
+  // MASTER PROCESS
+  // Every access goes through this one process, so that the transfer code is built once
+  // rather than at every call.
+  bit          request_valid = 1'b0;
+  bit          request_write;
+  logic [15:0] request_addr;
+  logic [31:0] request_wdata;
+  logic [2:0]  request_size;
+  int          request_bound;
+  string       request_kind;
+  logic [31:0] response_rdata;
+  ahb_status_t response_status;
+
+  initial forever begin
+    wait (request_valid);
+    ahb_transfer(request_write, request_addr, request_wdata, request_size, request_bound, request_kind,
+                 response_rdata, response_status);
+    request_valid = 1'b0;
+  end
+
+  task automatic ahb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                            input logic [2:0] size, input int bound, input string kind,
+                            output logic [31:0] rdata, output ahb_status_t status);
+    request_write = write;
+    request_addr = addr;
+    request_wdata = wdata;
+    request_size = size;
+    request_bound = bound;
+    request_kind = kind;
+    request_valid = 1'b1;
+    wait (!request_valid);
+    rdata = response_rdata;
+    status = response_status;
+  endtask
+
   // ACCESS BOUNDS
   // The bound covers the macro wait, the register access clock, three clk and three hclk
   // cycles of bridge crossing in each direction, and the slave's address and response
   // registers.  A clearing pass still under way adds its remaining clocks, and a recent reset
   // release adds the ready flag's eight clocks and its two-flop hclk synchronizer.
   bit     engine_running = 1'b0;
+  bit     enable_bit = 1'b0;          // the tracker macros follow the enable bit
   bit     writeback_possible = 1'b0;
   longint clearing_start_cycle = -100000;
   longint ready_start_cycle = -100000;
@@ -127,9 +163,9 @@
     if (kind == "coefficient")
       return hclk_bound(engine_running ? 9 : 1);
     if (kind == "MAC")
-      return hclk_bound(engine_running ? 256 : 1);
+      return hclk_bound(enable_bit ? 256 : 1);
     if (kind == "timing")
-      return hclk_bound(writeback_possible ? 2368 : (engine_running ? 256 : 1));
+      return hclk_bound(writeback_possible ? 2368 : (enable_bit ? 256 : 1));
     return hclk_bound(engine_running ? 141 : 1);
   endfunction
 
@@ -140,6 +176,8 @@
 
     ahb_access(1'b1, addr, data, 3'd2, access_bound(addr), access_kind(addr), unused, status);
     check(status == AHB_OKAY, $sformatf("write 0x%04h = 0x%08h ended %s", addr, data, status.name()));
+    if (addr == ADDR_CTRL && status == AHB_OKAY)
+      enable_bit = data[0];
   endtask
 
   task automatic ahb_read(input logic [15:0] addr, output logic [31:0] data);

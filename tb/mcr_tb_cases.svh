@@ -207,3 +207,107 @@
       report_figures();
     print_waits();
   endtask
+
+  // TRACKER CASE
+  localparam int TRACKER_MAX = 64;
+
+  logic [31:0]  tracker_param [5];
+  logic [103:0] tracker_table [256];
+  logic [111:0] tracker_write [TRACKER_MAX];
+  logic [31:0]  tracker_timing [TRACKER_MAX * 256];
+  logic [63:0]  tracker_map [TRACKER_MAX];
+
+  task automatic tracker_compare(input int step, input int neighbors);
+    logic [31:0] data;
+    int index;
+
+    expect_read(ADDR_MAP0, tracker_map[step][31:0], $sformatf("step %0d MAP0", step));
+    expect_read(ADDR_MAP1, tracker_map[step][63:32], $sformatf("step %0d MAP1", step));
+    for (int e = 0; e < neighbors; e++) begin
+      index = int'(tracker_table[e][103:96]);
+      ahb_read(ADDR_TIMING + 16'(4 * index), data);
+      check(data == tracker_timing[step * neighbors + e],
+            $sformatf("step %0d: TIMING[%0d] 0x%08h, expected 0x%08h", step, index, data,
+                      tracker_timing[step * neighbors + e]));
+    end
+  endtask
+
+  task automatic write_neighbor(input logic [103:0] entry);
+    ahb_write(ADDR_MAC + 16'(8 * entry[103:96]), entry[31:0]);
+    ahb_write(ADDR_MAC + 16'(8 * entry[103:96] + 4), entry[63:32]);
+    ahb_write(ADDR_TIMING + 16'(4 * entry[103:96]), entry[95:64]);
+  endtask
+
+  task automatic run_tracker();
+    string base;
+    int steps;
+    int neighbors;
+    int writes;
+    int next_write;
+    logic [31:0] start_time;
+    logic [31:0] data;
+    int polls;
+
+    base = "tests/cases/tracker";
+    if (!case_file_ok({base, "_param.hex"}, 5))
+      return;
+    $readmemh({base, "_param.hex"}, tracker_param);
+    start_time = tracker_param[0];
+    steps = int'(tracker_param[1]);
+    neighbors = int'(tracker_param[2]);
+    writes = int'(tracker_param[3]);
+    if (steps + 1 > TRACKER_MAX || neighbors > 256 || writes > TRACKER_MAX || tracker_param[4] != 1000) begin
+      fail("tracker case is larger than the bench's arrays or steps other than 1000 us");
+      return;
+    end
+    if (!case_file_ok({base, "_table.hex"}, neighbors) || !case_file_ok({base, "_write.hex"}, writes)
+        || !case_file_ok({base, "_timing.hex"}, (steps + 1) * neighbors)
+        || !case_file_ok({base, "_map.hex"}, steps + 1))
+      return;
+    $readmemh({base, "_table.hex"}, tracker_table);
+    if (writes > 0)
+      $readmemh({base, "_write.hex"}, tracker_write);
+    $readmemh({base, "_timing.hex"}, tracker_timing);
+    $readmemh({base, "_map.hex"}, tracker_map);
+
+    // time base held at T0 from before the release
+    tbase_run = 1'b0;
+    power_up(start_time);
+    for (int e = 0; e < neighbors; e++)
+      write_neighbor(tracker_table[e]);
+    configure(ADDR_SFD0, {16'h0, SFD0_RESET});
+    configure(ADDR_SFD1, {16'h0, SFD1_RESET});
+    configure(ADDR_THRESHOLD, 32'h2);
+    tone_count = 0;
+    start_engine();
+    repeat (704) @(negedge clk);
+    tracker_compare(0, neighbors);
+
+    next_write = 0;
+    for (int step = 1; step <= steps; step++) begin
+      set_time_base(start_time + 32'(1000 * step));
+      writeback_possible = 1'b1;
+      repeat (8) @(negedge clk);
+      ahb_read(ADDR_TRACKER, data);
+      check(data == 32'h1, $sformatf("step %0d: TRACKER 0x%08h just after the tick, expected the write-back", step, data));
+      while (next_write < writes && int'(tracker_write[next_write][111:104]) == step) begin
+        write_neighbor(tracker_write[next_write][103:0]);
+        ahb_read(ADDR_TRACKER, data);
+        check(data == 32'h0, $sformatf("step %0d: TRACKER 0x%08h after a timing write", step, data));
+        next_write++;
+      end
+      polls = 0;
+      do begin
+        ahb_read(ADDR_TRACKER, data);
+        polls++;
+      end while (data[0] && polls < 400);
+      check(data == 32'h0, $sformatf("step %0d: write-back still running", step));
+      writeback_possible = 1'b0;
+      repeat (704) @(negedge clk);
+      tracker_compare(step, neighbors);
+    end
+    check(next_write == writes, "not every firmware write of the tracker case was issued");
+    $display("tracker: %0d steps of %0d neighbors compared, %0d firmware writes", steps, neighbors, writes);
+    stop_engine();
+    print_waits();
+  endtask

@@ -23,10 +23,19 @@
   int failures = 0;
   string test_name = "";
 
+  int failures_shown = 0;
+
+  // The first failures of each part of a run are printed, the rest only counted.
   function automatic void fail(input string what);
     failures++;
-    if (failures <= 60)
+    failures_shown++;
+    if (failures_shown <= 25)
       $display("CHECK FAIL [%0.1f ns, clk %0d, hclk %0d] %s", $realtime, cycle, hcycle, what);
+  endfunction
+
+  function automatic void run_part(input string name);
+    $display("part: %s", name);
+    failures_shown = 0;
   endfunction
 
   function automatic void check(input bit ok, input string what);

@@ -9,6 +9,7 @@
   int          tap_gain [8] = '{1, 0, 0, 0, 0, 0, 0, 0};   // coefficient of each tap over 4096
 
   function automatic void config_reset();
+    enable_bit = 1'b0;
     cfg_sfd0 = SFD0_RESET;
     cfg_sfd1 = SFD1_RESET;
     cfg_threshold = 2;
@@ -31,6 +32,8 @@
   int          ref_grants = 0;
   int          ref_samples = 0;
   int          ref_mismatches = 0;
+  int          ref_records = 0;
+  int          ref_cancelled = 0;
 
   function automatic void reference_start();
     for (int c = 0; c < 64; c++) begin
@@ -175,6 +178,7 @@
               exp_rec_chan = 6'(c);
               exp_rec_time = tbase_log[int'((s_edge + 352 * n + 720) % 4096)];
               ref_new[i] = 1'b0;
+              ref_records++;
             end
           end
       end else if (r < 128) begin
@@ -207,6 +211,8 @@
     if (ref_on)
       for (int i = 0; i < 8; i++)
         if (released[i]) begin
+          if (ref_new[i])
+            ref_cancelled++;
           ref_busy[i] = 1'b0;
           ref_new[i] = 1'b0;
         end

@@ -79,9 +79,12 @@
                                          addr, cycle - start));
   endtask
 
+  // The words stop before the enable, because the engine takes the first valid after the
+  // clearing pass and the bench must know which one that is.
   task automatic start_engine();
     logic [31:0] status;
 
+    rx_run = 1'b0;
     ahb_write(ADDR_CTRL, 32'h1);
     bridge_accesses++;
     clearing_start_cycle = cycle;

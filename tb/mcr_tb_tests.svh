@@ -52,6 +52,7 @@
     add_tone(47, 400, 0, MAX_FRAMES - 1, 16'h0000);
     add_tone(63, 350, 0, MAX_FRAMES - 1, 16'h0000);
     configure(ADDR_SFD0, 32'h0);
+    configure(ADDR_SFD1, {16'h0, SFD1_RESET});
     configure(ADDR_THRESHOLD, 32'h0);
     configure(ADDR_POWER_FLOOR, 32'h1);
     configure(ADDR_RESERVE, 32'h0);
@@ -349,7 +350,322 @@
     print_waits();
   endtask
 
+  // SLOT REGISTERS AGAINST THE REFERENCE
+  // Read in the quiet part of a frame, where no decision or release changes them.
+  task automatic check_slot_registers(input string what);
+    logic [31:0] busy;
+    logic [31:0] chan0;
+    logic [31:0] chan1;
+    logic [31:0] drops;
+    logic [7:0]  busy_expected;
+    int field;
+
+    wait_quiet();
+    ahb_read(ADDR_SLOT_BUSY, busy);
+    ahb_read(ADDR_SLOT_CHAN0, chan0);
+    ahb_read(ADDR_SLOT_CHAN1, chan1);
+    ahb_read(ADDR_DROP_COUNT, drops);
+    bridge_accesses += 4;
+    busy_expected = '0;
+    for (int i = 0; i < 8; i++)
+      busy_expected[i] = ref_busy[i];
+    check(busy == {24'h0, busy_expected}, $sformatf("%s: SLOT_BUSY 0x%08h, expected 0x%02h", what, busy, busy_expected));
+    for (int i = 0; i < 8; i++) begin
+      field = (i < 4) ? int'(chan0[8 * i +: 6]) : int'(chan1[8 * (i - 4) +: 6]);
+      check(!ref_busy[i] || field == ref_chan[i],
+            $sformatf("%s: SLOT_CHAN of slot %0d is %0d, expected %0d", what, i, field, ref_chan[i]));
+    end
+    check(drops == ref_drops, $sformatf("%s: DROP_COUNT %0d, expected %0d", what, drops, ref_drops));
+  endtask
+
+  function automatic longint decision_edge(input int n, input int c);
+    return s_edge + 352 * n + 720 + 2 * c;
+  endfunction
+
+  // input frame whose decisions come next, seen from the quiet part of a frame
+  function automatic int next_decision_frame();
+    return int'((cycle - s_edge - 360) / 352);
+  endfunction
+
+  function automatic int first_unheld(input int after);
+    bit held;
+
+    for (int c = after; c < 64; c++) begin
+      held = 1'b0;
+      for (int i = 0; i < 8; i++)
+        if (ref_busy[i] && ref_chan[i] == c)
+          held = 1'b1;
+      if (!held)
+        return c;
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [63:0] mac_for_channel(input int chan, input logic [15:0] slot_number, input int seed);
+    logic [63:0] mac;
+
+    for (int k = 0; k < 100000; k++) begin
+      mac = {32'h0012_4B00, scramble(k, seed)};
+      if (neighbor_channel(slot_number, mac) == chan)
+        return mac;
+    end
+    return '0;
+  endfunction
+
+  // START-UP
+  task automatic run_startup();
+    logic [31:0] data;
+
+    // The first access waits out the clearing pass.
+    power_up(32'h0004_0000);
+    ahb_read(ADDR_STATUS, data);
+    check(data == 32'h0, $sformatf("STATUS 0x%08h after the clearing pass", data));
+    expect_read(ADDR_CTRL, 32'h0, "CTRL after power-up");
+    wait_bridge_ready();
+
+    // Every tap on, so that the filter history shows whatever a clearing pass left behind.
+    tap_gain = '{1, 1, 1, 1, 1, 1, 1, 1};
+    load_gains();
+
+    // cleared state and silence: no detect even at the widest threshold
+    run_part("silence from the cleared state");
+    configure(ADDR_THRESHOLD, 32'h3);
+    tone_count = 0;
+    start_engine();
+    wait_frames(8);
+    check_slot_registers("silence after power-up");
+    check(ref_detects == 0, "the reference saw a detect in silence");
+    stop_engine();
+
+    // fill every frame memory with tones, then start again twice
+    run_part("tones, two starts");
+    ahb_write(ADDR_DROP_COUNT, 32'h0);
+    expect_read(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after its clearing write");
+    ref_drops = '0;
+    add_tone(15, 500, 0, 11, 16'hA5C3);
+    add_tone(31, 450, 0, 11, 16'h3C5A);
+    add_tone(47, 400, 2, 11, 16'h0000);
+    add_tone(63, 350, 1, 11, 16'hFFFF);
+    configure(ADDR_SFD0, 32'h0);
+    configure(ADDR_SFD1, {16'h0, SFD1_RESET});
+    configure(ADDR_THRESHOLD, 32'h0);
+    configure(ADDR_POWER_FLOOR, 32'h1);
+    configure(ADDR_RESERVE, 32'h0);
+    for (int run = 0; run < 2; run++) begin
+      start_engine();
+      wait_frames(14);
+      check_slot_registers($sformatf("tones, start %0d", run));
+      stop_engine();
+    end
+
+    // rst_n in mid-traffic, then the same start from the cleared state
+    run_part("tones after rst_n");
+    start_engine();
+    wait_frames(6);
+    wait_quiet();
+    rst_n = 1'b0;
+    reference_stop();
+    engine_running = 1'b0;
+    config_reset();
+    repeat (10) @(negedge clk);
+    release_clk_reset();
+    repeat (4) @(negedge hclk);
+    configure(ADDR_SFD0, 32'h0);
+    configure(ADDR_SFD1, {16'h0, SFD1_RESET});
+    configure(ADDR_THRESHOLD, 32'h0);
+    configure(ADDR_POWER_FLOOR, 32'h1);
+    configure(ADDR_RESERVE, 32'h0);
+    start_engine();
+    wait_frames(14);
+    check_slot_registers("tones after rst_n");
+    stop_engine();
+    $display("startup: %0d detects, %0d grants, %0d samples, %0d records checked", ref_detects, ref_grants,
+             ref_samples, ref_records);
+    check(ref_grants >= 12, "fewer grants than the run was built for");
+    print_waits();
+  endtask
+
+  // CADENCE
+  task automatic run_cadence();
+    logic [31:0] data;
+    longint count;
+
+    power_up(32'h0005_0000);
+    tap_gain = '{1, 0, 0, 0, 0, 0, 0, 0};
+    load_gains();
+    tone_count = 0;
+    add_tone(15, 500, 0, 5, 16'h0000);
+    add_tone(31, 450, 12, 60, 16'h0000);
+    configure(ADDR_SFD0, 32'h0);
+    configure(ADDR_SFD1, {16'h0, SFD1_RESET});
+    configure(ADDR_THRESHOLD, 32'h0);
+    configure(ADDR_POWER_FLOOR, 32'h1);
+    configure(ADDR_RESERVE, 32'h0);
+    start_engine();
+    wait_frames(7);
+    wait_quiet();
+    ahb_read(ADDR_STATUS, data);
+    check(data == 32'h2, $sformatf("STATUS 0x%08h while running, expected running only", data));
+    ahb_read(ADDR_FRAME_COUNT, data);
+    count = (cycle - s_edge) / 352;
+    check(data == 32'(count) || data == 32'(count + 1),
+          $sformatf("FRAME_COUNT %0d with %0d frames received", data, count));
+
+    // missing word
+    drop_word = 32 * 8 + 5;
+    wait (cycle > s_edge + 11 * drop_word + 4);
+    ahb_read(ADDR_STATUS, data);
+    check(data == 32'h3, $sformatf("STATUS 0x%08h after a missing word", data));
+    ahb_write(ADDR_STATUS, 32'h0);
+    expect_read(ADDR_STATUS, 32'h3, "STATUS after writing 0");
+    ahb_write(ADDR_STATUS, 32'hFFFF_FFFE);
+    expect_read(ADDR_STATUS, 32'h3, "STATUS after writing the read-only bits");
+    ahb_write(ADDR_STATUS, 32'h1);
+    expect_read(ADDR_STATUS, 32'h2, "STATUS after clearing");
+
+    // valid out of phase, one clock after a word and in the middle of a word
+    stray_edge = s_edge + 11 * (32 * 10 + 3) + 1;
+    wait (cycle > stray_edge + 4);
+    expect_read(ADDR_STATUS, 32'h3, "STATUS after a valid one clock late");
+    ahb_write(ADDR_STATUS, 32'h1);
+    expect_read(ADDR_STATUS, 32'h2, "STATUS after clearing");
+    stray_edge = s_edge + 11 * (32 * 11 + 17) + 6;
+    wait (cycle > stray_edge + 4);
+    expect_read(ADDR_STATUS, 32'h3, "STATUS after a valid between words");
+    ahb_write(ADDR_STATUS, 32'h1);
+    expect_read(ADDR_STATUS, 32'h2, "STATUS after clearing");
+    bridge_accesses += 13;
+
+    // the schedule has not moved: the second tone starts after the faults
+    wait_frames(10);
+    check_slot_registers("after the cadence faults");
+    ahb_read(ADDR_FRAME_COUNT, data);
+    count = (cycle - s_edge) / 352;
+    check(data == 32'(count) || data == 32'(count + 1),
+          $sformatf("FRAME_COUNT %0d with %0d frames received", data, count));
+    expect_read(ADDR_STATUS, 32'h2, "STATUS at the end");
+    stop_engine();
+    expect_read(ADDR_STATUS, 32'h0, "STATUS after disable");
+    $display("cadence: %0d samples and %0d records checked", ref_samples, ref_records);
+    check(ref_records == 2 && ref_samples > 20, "the tones did not reach the slots as the run was built");
+    print_waits();
+  endtask
+
+  // SLOTS
+  // With SFD0 at zero and no power floor every silent channel detects in every frame, so the
+  // allocator sees 64 detects a frame.
+  task automatic run_slots();
+    logic [63:0] mac [2];
+    int expected_chan [2];
+    int n;
+    int c;
+
+    power_up(32'h0006_0000);
+    tap_gain = '{1, 0, 0, 0, 0, 0, 0, 0};
+    load_gains();
+    tone_count = 0;
+    add_tone(47, 300, 0, MAX_FRAMES - 1, 16'h0000);
+
+    // two expected neighbors
+    expected_chan[0] = 20;
+    expected_chan[1] = 40;
+    cfg_map = '0;
+    for (int k = 0; k < 2; k++) begin
+      mac[k] = mac_for_channel(expected_chan[k], 16'h1234, k);
+      check(mac[k] != 0, "no MAC address found for an expected channel");
+      ahb_write(ADDR_MAC + 16'(8 * (5 + 72 * k)), mac[k][31:0]);
+      ahb_write(ADDR_MAC + 16'(8 * (5 + 72 * k) + 4), mac[k][63:32]);
+      ahb_write(ADDR_TIMING + 16'(4 * (5 + 72 * k)), {16'h1234, 8'd0, 8'd200});
+      cfg_map[expected_chan[k]] = 1'b1;
+    end
+    configure(ADDR_SFD0, 32'h0);
+    configure(ADDR_SFD1, {16'h0, SFD1_RESET});
+    configure(ADDR_THRESHOLD, 32'h0);
+    configure(ADDR_POWER_FLOOR, 32'h0);
+    configure(ADDR_RESERVE, 32'h2);
+    start_engine();
+
+    // exhaustion with the reserve at 2: six channels and both expected ones
+    wait_frames(3);
+    check_slot_registers("exhaustion");
+    expect_read(ADDR_MAP0, cfg_map[31:0], "MAP0");
+    expect_read(ADDR_MAP1, cfg_map[63:32], "MAP1");
+
+    // a released slot stays free for unexpected channels while the reserve holds it
+    wait_quiet();
+    plan_release(cycle + 20, 8'h04);
+    wait_frames(2);
+    check_slot_registers("release under the reserve");
+
+    // reserve 0: the slot is granted again with a new record
+    quiet_write(ADDR_RESERVE, 32'h0);
+    wait_frames(2);
+    check_slot_registers("re-grant");
+
+    // release sampled at the decision edge of the slot's own channel
+    wait_quiet();
+    n = next_decision_frame();
+    plan_release(decision_edge(n, ref_chan[3]), 8'h08);
+    wait_frames(2);
+    check_slot_registers("release at the channel's decision");
+
+    // release sampled one edge before that decision: the channel is allocated afresh
+    wait_quiet();
+    n = next_decision_frame();
+    plan_release(decision_edge(n, ref_chan[0]) - 1, 8'h01);
+    wait_frames(2);
+    check_slot_registers("release before the channel's decision");
+
+    // grant cancelled by a release sampled at its own edge, then a release of the free slot
+    wait_quiet();
+    plan_release(cycle + 10, 8'h10);
+    repeat (12) @(negedge clk);
+    n = next_decision_frame();
+    c = first_unheld(0);
+    plan_release(decision_edge(n, c), 8'h10);
+    plan_release(decision_edge(n, c) + 1, 8'h10);
+    wait_frames(2);
+    check_slot_registers("cancelled grant");
+    check(ref_cancelled == 1, $sformatf("%0d grants cancelled, the run was built for one", ref_cancelled));
+
+    // reserve above 8: only expected channels get slots
+    quiet_write(ADDR_RESERVE, 32'hC);
+    wait_quiet();
+    plan_release(cycle + 30, 8'hFF);
+    wait_frames(3);
+    check_slot_registers("reserve above 8");
+
+    // back to the reset reserve, with a release on every slot at once at a decision edge
+    quiet_write(ADDR_RESERVE, 32'h2);
+    wait_quiet();
+    n = next_decision_frame();
+    plan_release(decision_edge(n, 10), 8'hFF);
+    wait_frames(3);
+    check_slot_registers("release of every slot");
+    stop_engine();
+    expect_read(ADDR_SLOT_BUSY, 32'h0, "SLOT_BUSY after disable");
+    $display("slots: %0d detects, %0d grants, %0d records, %0d cancelled, %0d dropped, %0d samples checked",
+             ref_detects, ref_grants, ref_records, ref_cancelled, ref_drops, ref_samples);
+
+    // the model's slots case from a fresh power-up
+    run_part("slots case");
+    ref_compare = 1'b0;
+    ref_on = 1'b0;
+    tbase_run = 1'b1;
+    release_count = 0;
+    run_case("slots", 1'b0);
+  endtask
+
   // RUN SELECTION
+  // Each run has its own process, which keeps the generated code of any one process small.
+  localparam int RUN_COUNT = 10;
+  localparam string RUN_NAMES [RUN_COUNT] = '{
+    "workload", "registers_tables", "slots", "cadence", "reset_clk", "reset_ahb", "reset_write",
+    "tracker", "startup", "overflow"
+  };
+
+  int run_index = -1;
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -357,14 +673,24 @@
       "reset_write", "registers_tables": watchdog_us = 4000.0;
       default: watchdog_us = 3000.0;
     endcase
+    #0.1;
     $display("run %s, clk %0.3f ns, hclk %0.3f ns", test_name, clk_period, hclk_period);
-    case (test_name)
-      "workload":         run_case("workload", 1'b1);
-      "registers_tables": run_registers_tables();
-      "reset_clk":        run_reset_clk();
-      "reset_ahb":        run_reset_ahb();
-      "reset_write":      run_reset_write();
-      default:            fail($sformatf("no run named %s", test_name));
-    endcase
-    finish_run();
+    for (int r = 0; r < RUN_COUNT; r++)
+      if (RUN_NAMES[r] == test_name)
+        run_index = r;
+    if (run_index < 0) begin
+      fail($sformatf("no run named %s", test_name));
+      finish_run();
+    end
   end
+
+  initial begin wait (run_index == 0); run_case("workload", 1'b1); finish_run(); end
+  initial begin wait (run_index == 1); run_registers_tables();     finish_run(); end
+  initial begin wait (run_index == 2); run_slots();                finish_run(); end
+  initial begin wait (run_index == 3); run_cadence();              finish_run(); end
+  initial begin wait (run_index == 4); run_reset_clk();            finish_run(); end
+  initial begin wait (run_index == 5); run_reset_ahb();            finish_run(); end
+  initial begin wait (run_index == 6); run_reset_write();          finish_run(); end
+  initial begin wait (run_index == 7); run_tracker();              finish_run(); end
+  initial begin wait (run_index == 8); run_startup();              finish_run(); end
+  initial begin wait (run_index == 9); run_case("overflow", 1'b0); finish_run(); end
