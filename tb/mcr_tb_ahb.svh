@@ -4,6 +4,7 @@
   longint addr_sampled_hcycle = 0;    // hclk edge that took the last address phase
   longint access_done_cycle = 0;      // clk edge count when the last access ended
   int     last_waits = 0;
+  int     bridge_accesses = 0;        // clk-domain accesses completed since the last reset release
   int     max_waits [string];
   int     max_bounds [string];
 
@@ -61,6 +62,8 @@
     end
     ahb_pending = 1'b0;
     last_waits = waits;
+    if (status == AHB_OKAY && addr >= 16'h0100)
+      bridge_accesses++;
     access_done_cycle = cycle;
 
     if (status == AHB_HUNG) begin

@@ -224,7 +224,9 @@
 
   // PORT MEASUREMENTS
   // Taken from the ports alone: each sample is placed in its frame by its slot's channel from
-  // the last start record, against the edge that sampled word 0.
+  // the last start record, against the edge that sampled word 0.  The frame interval is the
+  // largest gap between two samples of one slot that holds one channel, which is the gap
+  // between frame starts as the slot outputs show it.
   bit     measure_on = 1'b0;
   int     measured_chan [8];
   longint measured_last [8];

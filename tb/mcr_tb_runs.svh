@@ -1,6 +1,4 @@
   // BRING-UP
-  int bridge_accesses = 0;          // clk-domain accesses since the last reset release
-
   task automatic power_up(input logic [31:0] time_start);
     rst_n = 1'b0;
     ahb_hresetn = 1'b0;
@@ -41,7 +39,6 @@
 
   task automatic configure(input logic [15:0] addr, input logic [31:0] data);
     ahb_write(addr, data);
-    bridge_accesses++;
     shadow_write(addr, data);
   endtask
 
@@ -53,7 +50,6 @@
       h = 16'(tap_gain[a / 32] * 4096);
       ahb_write(ADDR_COEF + 16'(4 * a), {h, h});
     end
-    bridge_accesses += 256;
   endtask
 
   // FRAME ENGINE
@@ -86,10 +82,8 @@
 
     rx_run = 1'b0;
     ahb_write(ADDR_CTRL, 32'h1);
-    bridge_accesses++;
     clearing_start_cycle = cycle;
     ahb_read(ADDR_STATUS, status);
-    bridge_accesses++;
     check(status[2] == 1'b0 && status[0] == 1'b0,
           $sformatf("STATUS 0x%08h after the clearing pass", status));
     reference_start();
@@ -134,7 +128,6 @@
       ahb_write(ADDR_MAC + 16'(8 * i + 4), mac_pattern(i, 1'b1, seed));
     for (int i = 0; i < 256; i++)
       ahb_write(ADDR_TIMING + 16'(4 * i), timing_pattern(i, seed));
-    bridge_accesses += 1024;
   endtask
 
   task automatic check_coef_mac(input int seed, input string what);
@@ -144,7 +137,6 @@
       expect_read(ADDR_MAC + 16'(8 * i), mac_pattern(i, 1'b0, seed), {what, " MAC_LO"});
       expect_read(ADDR_MAC + 16'(8 * i + 4), mac_pattern(i, 1'b1, seed), {what, " MAC_HI"});
     end
-    bridge_accesses += 768;
   endtask
 
   task automatic check_timing_power(input bit cleared, input int seed, input string what);
@@ -152,7 +144,6 @@
       expect_read(ADDR_TIMING + 16'(4 * i), cleared ? 32'h0 : timing_pattern(i, seed), {what, " TIMING"});
     for (int c = 0; c < 64; c++)
       expect_read(ADDR_POWER + 16'(4 * c), 32'h0, {what, " POWER"});
-    bridge_accesses += 320;
   endtask
 
   task automatic check_config_reset(input string what);
@@ -160,7 +151,6 @@
       expect_read(CONFIG_ADDR[r], CONFIG_RESET[r], what);
     for (int r = 0; r < STATUS_REG_COUNT - 1; r++)
       expect_read(STATUS_REG_ADDR[r], 32'h0, what);
-    bridge_accesses += CONFIG_COUNT + STATUS_REG_COUNT - 1;
   endtask
 
   // ACCESS UNDER RESET

@@ -31,7 +31,6 @@
     end
     check(status == AHB_OKAY, $sformatf("%s 0x%04h after the rst_n release ended %s",
                                         write ? "write" : "read", addr, status.name()));
-    bridge_accesses++;
   endtask
 
   task automatic make_parity(input int parity);
@@ -39,7 +38,6 @@
 
     while (bridge_accesses % 2 != parity) begin
       ahb_read(ADDR_SFD0, unused);
-      bridge_accesses++;
     end
   endtask
 
@@ -81,7 +79,6 @@
       ahb_write(CONFIG_ADDR[r], value);
       expect_read(CONFIG_ADDR[r], value & CONFIG_MASK[r], "pattern written");
       ahb_write(CONFIG_ADDR[r], CONFIG_RESET[r]);
-      bridge_accesses += 7;
     end
 
     // read-only registers ignore writes
@@ -92,12 +89,10 @@
     for (int r = 0; r < STATUS_REG_COUNT - 1; r++) begin
       ahb_write(STATUS_REG_ADDR[r], 32'hFFFF_FFFF);
       expect_read(STATUS_REG_ADDR[r], 32'h0, "read-only register after write");
-      bridge_accesses += 2;
     end
     for (int c = 0; c < 64; c += 9) begin
       ahb_write(ADDR_POWER + 16'(4 * c), 32'hFFFF_FFFF);
       expect_read(ADDR_POWER + 16'(4 * c), 32'h0, "POWER after write");
-      bridge_accesses += 2;
     end
 
     // ERROR responses
@@ -115,7 +110,6 @@
     expect_read(ADDR_THRESHOLD, 32'h2, "THRESHOLD after refused writes");
     expect_read(ADDR_SFD0, 32'h904E, "SFD0 after refused writes");
     expect_read(ADDR_POWER_FLOOR, 32'h0, "POWER_FLOOR after refused writes");
-    bridge_accesses += 3;
   endtask
 
   task automatic run_registers_tables();
@@ -138,7 +132,6 @@
       expect_read(ADDR_MAC + 16'(8 * i), ~mac_pattern(i, 1'b0, 1), "MAC_LO after a MAC_HI write");
       ahb_write(ADDR_MAC + 16'(8 * i), mac_pattern(i, 1'b0, 1));
       ahb_write(ADDR_MAC + 16'(8 * i + 4), mac_pattern(i, 1'b1, 1));
-      bridge_accesses += 6;
     end
 
     // enable bit
@@ -151,7 +144,6 @@
     expect_read(ADDR_CTRL, 32'h0, "CTRL disabled");
     expect_read(ADDR_STATUS, 32'h0, "STATUS disabled");
     check_coef_mac(1, "after enable");
-    bridge_accesses += 5;
 
     // configuration away from reset values, then rst_n alone
     for (int r = 1; r < CONFIG_COUNT; r++)
@@ -189,7 +181,6 @@
     mac_old = 32'h5555_AAAA;
     ahb_write(ADDR_MAC + 16'(8 * 9), mac_old);
     ahb_write(ADDR_MAC + 16'(8 * 9 + 4), 32'h0F0F_0F0F);
-    bridge_accesses += 2;
 
     for (int round = 0; round < 2; round++) begin
       reset_traffic();
@@ -238,7 +229,6 @@
       mac_old = data;
       expect_read(ADDR_MAC + 16'(8 * 9 + 4), 32'h0F0F_0F0F, "MAC_HI[9] after rst_n");
       expect_read(ADDR_BRIDGE, 32'h1, "BRIDGE after rst_n");
-      bridge_accesses += 9;
       rx_run = 1'b0;
       measure_on = 1'b0;
     end
@@ -256,7 +246,6 @@
     mac_old = 32'h5555_AAAA;
     ahb_write(ADDR_MAC + 16'(8 * 9), mac_old);
     ahb_write(ADDR_MAC + 16'(8 * 9 + 4), 32'h0F0F_0F0F);
-    bridge_accesses += 2;
     reset_traffic();
     sfd1_old = 32'h6F4E;
 
@@ -294,7 +283,7 @@
       mac_old = data;
       expect_read(ADDR_MAC + 16'(8 * 9 + 4), 32'h0F0F_0F0F, "MAC_HI[9] after ahb_hresetn");
       expect_read(ADDR_BRIDGE, 32'h1, "BRIDGE after ahb_hresetn");
-      bridge_accesses += 13;
+      check_power("after ahb_hresetn");
       wait_frames(1);
     end
     stop_engine();
@@ -310,18 +299,23 @@
     int a;
     int differing;
     real delay;
+    bit landed;
+    int landed_count;
 
     tbase_run = 1'b0;
+    landed_count = 0;
     power_up(32'h0003_0000);
     for (int i = 0; i < 256; i++) begin
       shadow[i] = coef_pattern(i, 5);
       ahb_write(ADDR_COEF + 16'(4 * i), shadow[i]);
     end
 
-    for (int trial = 0; trial < 24; trial++) begin
+    // The write needs about 18 clocks from its address phase to its response, so the reset
+    // falls at 32 points from the address phase to past the response.
+    for (int trial = 0; trial < 32; trial++) begin
       a = (trial == 0) ? 8'h95 : (37 * trial + 11) % 256;
       written = ~shadow[a] ^ 32'(trial << 8);
-      delay = trial * 0.55 * clk_period;
+      delay = trial * 0.65 * clk_period;
       write_under_reset(ADDR_COEF + 16'(4 * a), written, 1'b0, delay, status);
       check(status == AHB_OKAY || status == AHB_ERROR,
             $sformatf("COEF write under rst_n ended %s", status.name()));
@@ -330,9 +324,11 @@
       repeat (4) @(negedge hclk);
 
       differing = 0;
+      landed = 1'b0;
       for (int i = 0; i < 256; i++) begin
         ahb_read(ADDR_COEF + 16'(4 * i), data);
         if (i == a) begin
+          landed = (data == written);
           check(data == written || (status == AHB_ERROR && data == shadow[i]),
                 $sformatf("trial %0d: COEF[0x%02h] 0x%08h after a write ending %s, old 0x%08h, new 0x%08h",
                           trial, a, data, status.name(), shadow[i], written));
@@ -344,9 +340,13 @@
           shadow[i] = data;
         end
       end
-      $display("trial %2d: rst_n %6.2f ns after the address phase, write %s, %0d other words changed",
-               trial, delay, status.name(), differing);
+      $display("trial %2d: rst_n %6.2f ns after the address phase, write %s, %s, %0d other words changed",
+               trial, delay, status.name(), landed ? "new word" : "old word", differing);
+      if (landed)
+        landed_count++;
     end
+    check(landed_count > 0 && landed_count < 32,
+          $sformatf("the write landed in %0d of 32 trials, so the sweep missed one side of the macro write", landed_count));
     print_waits();
   endtask
 
@@ -365,7 +365,6 @@
     ahb_read(ADDR_SLOT_CHAN0, chan0);
     ahb_read(ADDR_SLOT_CHAN1, chan1);
     ahb_read(ADDR_DROP_COUNT, drops);
-    bridge_accesses += 4;
     busy_expected = '0;
     for (int i = 0; i < 8; i++)
       busy_expected[i] = ref_busy[i];
@@ -376,6 +375,20 @@
             $sformatf("%s: SLOT_CHAN of slot %0d is %0d, expected %0d", what, i, field, ref_chan[i]));
     end
     check(drops == ref_drops, $sformatf("%s: DROP_COUNT %0d, expected %0d", what, drops, ref_drops));
+  endtask
+
+  // The power of channel c is written back in frame cycle 6 + 2c, so a read in the quiet part
+  // sees the last frame.
+  task automatic check_power(input string what);
+    int channels [6] = '{15, 31, 47, 63, 0, 40};
+    logic [31:0] data;
+
+    wait_quiet();
+    foreach (channels[k]) begin
+      ahb_read(ADDR_POWER + 16'(4 * channels[k]), data);
+      check(data == ref_power[channels[k]], $sformatf("%s: POWER[%0d] 0x%08h, expected 0x%08h", what,
+                                                      channels[k], data, ref_power[channels[k]]));
+    end
   endtask
 
   function automatic longint decision_edge(input int n, input int c);
@@ -434,6 +447,7 @@
     start_engine();
     wait_frames(8);
     check_slot_registers("silence after power-up");
+    check_power("silence after power-up");
     check(ref_detects == 0, "the reference saw a detect in silence");
     stop_engine();
 
@@ -455,6 +469,7 @@
       start_engine();
       wait_frames(14);
       check_slot_registers($sformatf("tones, start %0d", run));
+      check_power($sformatf("tones, start %0d", run));
       stop_engine();
     end
 
@@ -478,6 +493,7 @@
     start_engine();
     wait_frames(14);
     check_slot_registers("tones after rst_n");
+    check_power("tones after rst_n");
     stop_engine();
     $display("startup: %0d detects, %0d grants, %0d samples, %0d records checked", ref_detects, ref_grants,
              ref_samples, ref_records);
@@ -534,11 +550,11 @@
     expect_read(ADDR_STATUS, 32'h3, "STATUS after a valid between words");
     ahb_write(ADDR_STATUS, 32'h1);
     expect_read(ADDR_STATUS, 32'h2, "STATUS after clearing");
-    bridge_accesses += 13;
 
     // the schedule has not moved: the second tone starts after the faults
     wait_frames(10);
     check_slot_registers("after the cadence faults");
+    check_power("after the cadence faults");
     ahb_read(ADDR_FRAME_COUNT, data);
     count = (cycle - s_edge) / 352;
     check(data == 32'(count) || data == 32'(count + 1),
@@ -588,6 +604,7 @@
     // exhaustion with the reserve at 2: six channels and both expected ones
     wait_frames(3);
     check_slot_registers("exhaustion");
+    check_power("exhaustion");
     expect_read(ADDR_MAP0, cfg_map[31:0], "MAP0");
     expect_read(ADDR_MAP1, cfg_map[63:32], "MAP1");
 
