@@ -1,5 +1,8 @@
   // BRING-UP
   task automatic power_up(input logic [31:0] time_start);
+    // The simulators apply an asynchronous reset only on its falling edge, so
+    // both resets start high and fall once the clocks run.
+    repeat (3) @(negedge clk);
     rst_n = 1'b0;
     ahb_hresetn = 1'b0;
     set_time_base(time_start);

@@ -5,7 +5,7 @@ module meuse_mcr_tb;
 
   // PORTS
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n = 1'b1;
   logic [47:0]  rx_data = '0;
   logic         rx_valid = 1'b0;
   logic [31:0]  tbase_time = '0;
@@ -17,7 +17,7 @@ module meuse_mcr_tb;
   logic [31:0]  slot_rec_time;
   logic [7:0]   slot_release = '0;
   logic         hclk = 1'b0;
-  logic         ahb_hresetn = 1'b0;
+  logic         ahb_hresetn = 1'b1;
   logic         ahb_hsel = 1'b0;
   logic [15:0]  ahb_haddr = '0;
   logic [1:0]   ahb_htrans = '0;
