@@ -192,21 +192,45 @@ foreach cell [get_cells *] {
     dict set flop_clocks [[sta::sta_to_db_inst $cell] getName] [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
   }
 }
+# Repair may have put buffers into a chain, so each link is followed through
+# buffer trees to the scan inputs and ports that it reaches.
+proc chain_loads {net} {
+  set inputs {}
+  set ports {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend inputs $inst
+      } elseif {$pin eq "A" && [regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+  }
+  return [list $inputs $ports]
+}
+
 set chained 0
 for {set chain 0} {$chain < 8} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set clocks {}
   set length 0
-  while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq ""} {
+  set ports {}
+  while {$net ne "NULL"} {
+    lassign [chain_loads $net] inputs ports
+    if {[llength $inputs] != 1} {
       break
     }
+    set next [lindex $inputs 0]
     if {[dict get $flops [$next getName]]} {
       fail "chain $chain loops at [$next getName]"
       break
@@ -217,26 +241,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
       dict set clocks $clock 1
     }
     set net [[$next findITerm Q] getNet]
-    if {$net eq "NULL"} {
-      break
-    }
   }
-  set reaches 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "sg13g2_buf_4"} {
-      set output [[$inst findITerm X] getNet]
-      if {[lsearch -exact [lmap bterm [$output getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
-        set reaches 1
-      }
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq "scan_out\[$chain\]"} {
-      set reaches 1
-    }
-  }
-  if {!$reaches} {
+  if {[lsearch -exact $ports "scan_out\[$chain\]"] < 0} {
     fail "chain $chain does not reach scan_out\[$chain\]"
   }
   if {[dict size $clocks] != 1} {

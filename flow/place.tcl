@@ -5,7 +5,12 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
+# repair_design leaves nets alone that case analysis holds, so the scan
+# controls are freed while it runs, and the scan enable of every flip-flop
+# gets its buffer tree.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # DETAILED PLACEMENT
 detailed_placement
