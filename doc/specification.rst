@@ -350,11 +350,13 @@ Frame numbers count from 0 at each start of the frame engine.
    * - 0
      - page read, state read and history read are at the macro pins
    * - 1
-     - read data registered at the macro pins
-   * - 2, 3
-     - ``im = xQ pI - xI pQ`` and ``e = xI^2 + xQ^2``, four 16 x 16 products over two stages
+     - read data registered at the macro pins, with the half of the drained word selected into its own register
+   * - 2
+     - partial products of ``xQ pI``, ``xI pQ``, ``xI^2`` and ``xQ^2``, each 16 x 16 product split into three parts
+   * - 3
+     - ``xQ pI``, ``xI pQ`` and ``e = xI^2 + xQ^2`` summed from the partial products
    * - 4
-     - history shift, power update, Hamming distances to SFD 0 and SFD 1
+     - sign of ``im = xQ pI - xI pQ``, history shift, power update, Hamming distances to SFD 0 and SFD 1
    * - 5
      - detect flag registered, history and state written back
    * - 6

@@ -10,7 +10,7 @@ module mcr_det (
   input  logic [8:0]  frame_cycle,
   input  logic        drain_valid,
   input  logic [1:0]  drain_phase,
-  input  logic [63:0] drain_word,
+  input  logic [31:0] drain_point,       // {I, Q}, valid in clock 2
 
   // CONFIGURATION
   input  logic [1:0]  threshold,
@@ -38,7 +38,6 @@ module mcr_det (
   logic       read_next;                 // drain read of the next channel in the coming clock
   logic [5:0] stage_valid;
   logic [5:0] channel [6];
-  logic       half_select;               // drained point sits in bits 63:32
 
   assign read_next = drain_valid && frame_cycle[8:7] == 2'b00 && !frame_cycle[0];
 
@@ -58,12 +57,6 @@ module mcr_det (
     for (int k = 1; k < 6; k++) begin
       channel[k] <= channel[k-1];
     end
-  end
-
-  // Channel c is bin (c + 33) mod 64, and bit 4 of the bin, which is bit 4 of
-  // c + 1, is the low bit of its digit-reversed position and picks the half.
-  always_ff @(posedge clk) begin
-    half_select <= channel[1][4] ^ (&channel[1][3:0]);
   end
 
   // FIRMWARE SLOT
@@ -255,83 +248,96 @@ module mcr_det (
   assign power_read_data = state_q[63:32];
 
   // CLOCK 2: PARTIAL PRODUCTS
-  // Each 16 x 16 product is split on its second operand into a signed high byte
-  // and an unsigned low byte, and the two halves are added in clock 3.
+  // Each 16 x 16 product is split on its second operand into a signed 6-bit high
+  // part and two unsigned 5-bit parts, to keep every partial product to three
+  // Booth rows.
   logic signed [15:0] sample_i;
   logic signed [15:0] sample_q;
   logic signed [15:0] previous_i;
   logic signed [15:0] previous_q;
-  logic signed [23:0] qi_high;           // xQ pI
-  logic signed [24:0] qi_low;
-  logic signed [23:0] iq_high;           // xI pQ
-  logic signed [24:0] iq_low;
-  logic signed [23:0] ii_high;           // xI xI
-  logic signed [24:0] ii_low;
-  logic signed [23:0] qq_high;           // xQ xQ
-  logic signed [24:0] qq_low;
+  logic signed [21:0] qi_high;           // xQ pI
+  logic signed [21:0] qi_middle;
+  logic signed [21:0] qi_low;
+  logic signed [21:0] iq_high;           // xI pQ
+  logic signed [21:0] iq_middle;
+  logic signed [21:0] iq_low;
+  logic signed [21:0] ii_high;           // xI xI
+  logic signed [21:0] ii_middle;
+  logic signed [21:0] ii_low;
+  logic signed [21:0] qq_high;           // xQ xQ
+  logic signed [21:0] qq_middle;
+  logic signed [21:0] qq_low;
   logic [31:0] sample_3;
   logic [31:0] power_3;
-  logic [31:0] power_decay_4;
   logic [14:0] history_3;
-  logic [14:0] history_4;
 
-  assign sample_i = half_select ? drain_word[63:48] : drain_word[31:16];
-  assign sample_q = half_select ? drain_word[47:32] : drain_word[15:0];
+  assign sample_i = drain_point[31:16];
+  assign sample_q = drain_point[15:0];
   assign previous_i = state_q[31:16];
   assign previous_q = state_q[15:0];
 
   always_ff @(posedge clk) begin
-    qi_high <= sample_q * $signed(previous_i[15:8]);
-    qi_low <= sample_q * $signed({1'b0, previous_i[7:0]});
-    iq_high <= sample_i * $signed(previous_q[15:8]);
-    iq_low <= sample_i * $signed({1'b0, previous_q[7:0]});
-    ii_high <= sample_i * $signed(sample_i[15:8]);
-    ii_low <= sample_i * $signed({1'b0, sample_i[7:0]});
-    qq_high <= sample_q * $signed(sample_q[15:8]);
-    qq_low <= sample_q * $signed({1'b0, sample_q[7:0]});
-    sample_3 <= {sample_i, sample_q};
+    qi_high <= sample_q * $signed(previous_i[15:10]);
+    qi_middle <= sample_q * $signed({1'b0, previous_i[9:5]});
+    qi_low <= sample_q * $signed({1'b0, previous_i[4:0]});
+    iq_high <= sample_i * $signed(previous_q[15:10]);
+    iq_middle <= sample_i * $signed({1'b0, previous_q[9:5]});
+    iq_low <= sample_i * $signed({1'b0, previous_q[4:0]});
+    ii_high <= sample_i * $signed(sample_i[15:10]);
+    ii_middle <= sample_i * $signed({1'b0, sample_i[9:5]});
+    ii_low <= sample_i * $signed({1'b0, sample_i[4:0]});
+    qq_high <= sample_q * $signed(sample_q[15:10]);
+    qq_middle <= sample_q * $signed({1'b0, sample_q[9:5]});
+    qq_low <= sample_q * $signed({1'b0, sample_q[4:0]});
+    sample_3 <= drain_point;
     power_3 <= state_q[63:32];
     history_3 <= history_q[14:0];
   end
 
-  // CLOCK 3: DISCRIMINATOR AND ENERGY
-  logic signed [32:0] discriminator;
-  logic        [31:0] energy;
-  logic               im_positive;
+  // CLOCK 3: FULL PRODUCTS AND ENERGY
+  // The cross products fit in 32 signed bits, and the energy, at most 2^31, in 32
+  // unsigned bits, so the sums are exact modulo 2^32.
+  logic signed [31:0] qi_product;
+  logic signed [31:0] iq_product;
   logic        [27:0] energy_scaled;     // e >> 4
-
-  assign discriminator = (33'(qi_high) <<< 8) + 33'(qi_low) - (33'(iq_high) <<< 8) - 33'(iq_low);
-  assign energy = 32'((33'(ii_high) <<< 8) + 33'(ii_low) + (33'(qq_high) <<< 8) + 33'(qq_low));
+  logic        [31:0] power_decay_4;
+  logic        [14:0] history_4;
 
   always_ff @(posedge clk) begin
-    im_positive <= discriminator > 0;
-    energy_scaled <= 28'(energy >> 4);
-    sample_4 <= sample_3;
+    qi_product <= (32'(qi_high) <<< 10) + (32'(qi_middle) <<< 5) + 32'(qi_low);
+    iq_product <= (32'(iq_high) <<< 10) + (32'(iq_middle) <<< 5) + 32'(iq_low);
+    energy_scaled <= 28'(((32'(ii_high) <<< 10) + (32'(ii_middle) <<< 5) + 32'(ii_low)
+                          + (32'(qq_high) <<< 10) + (32'(qq_middle) <<< 5) + 32'(qq_low)) >> 4);
     power_decay_4 <= power_3 - {4'd0, power_3[31:4]};
+    sample_4 <= sample_3;
     history_4 <= history_3;
   end
 
   // CLOCK 4: HISTORY, POWER AND DISTANCES
-  logic [4:0] distance0;
-  logic [4:0] distance1;
-  logic [4:0] distance0_new;
-  logic [4:0] distance1_new;
+  // The new history bit comes last, so the distances count the older 15 bits
+  // first and add that bit at the end.
+  logic        im_positive;
+  logic [3:0]  older0;
+  logic [3:0]  older1;
+  logic [4:0]  distance0;
+  logic [4:0]  distance1;
 
-  assign history_new = {history_4[14:0], im_positive};
+  assign im_positive = qi_product > iq_product;
+  assign history_new = {history_4, im_positive};
   assign power_new = power_decay_4 + {4'd0, energy_scaled};
 
   always_comb begin
-    distance0_new = '0;
-    distance1_new = '0;
-    for (int b = 0; b < 16; b++) begin
-      distance0_new = distance0_new + 5'(history_new[b] ^ sfd0[b]);
-      distance1_new = distance1_new + 5'(history_new[b] ^ sfd1[b]);
+    older0 = '0;
+    older1 = '0;
+    for (int b = 0; b < 15; b++) begin
+      older0 = older0 + 4'(history_4[b] ^ sfd0[b + 1]);
+      older1 = older1 + 4'(history_4[b] ^ sfd1[b + 1]);
     end
   end
 
   always_ff @(posedge clk) begin
-    distance0 <= distance0_new;
-    distance1 <= distance1_new;
+    distance0 <= {1'b0, older0} + 5'(im_positive ^ sfd0[0]);
+    distance1 <= {1'b0, older1} + 5'(im_positive ^ sfd1[0]);
   end
 
   // CLOCK 5: DETECT FLAG

@@ -10,7 +10,7 @@ module mcr_fft (
   input  logic        transform_valid,
   input  logic [63:0] filter_result,
   input  logic        filter_result_valid,
-  output logic [63:0] drain_word
+  output logic [31:0] drain_point        // {I, Q} of the drained channel
 );
 
   typedef struct packed {
@@ -162,10 +162,10 @@ module mcr_fft (
   assign drain_bin = next_cycle[6:1] + 6'd33;
   assign drain_address = {drain_bin[1:0], drain_bin[3:2], drain_bin[5]};
 
-  // The memories hold 64 words, and the half select of a drained word is the detector's.
+  // The memories hold 64 words.
   logic unused_bits;
 
-  assign unused_bits = ^{clear_address[7:6], drain_bin[4]};
+  assign unused_bits = ^clear_address[7:6];
 
   // FILTER WRITES
   // A result that would land on an even cycle waits one clock for the next odd one.
@@ -356,6 +356,7 @@ module mcr_fft (
   logic        memory0_fetch;
   logic        memory1_fetch;
   logic [63:0] memory0_q;
+  logic [63:0] memory1_q;
   logic        memory0_q_clk;
   logic        memory1_q_clk;
 
@@ -388,7 +389,43 @@ module mcr_fft (
   end
 
   always_ff @(posedge memory1_q_clk) begin
-    drain_word <= memory1_out;
+    memory1_q <= memory1_out;
+  end
+
+  // DRAINED POINT
+  // The half of a drained word is selected in front of its own pin-edge register,
+  // so that the detector's products start from a register. The macro read path
+  // into this register has over a nanosecond of slack, enough for the one mux.
+  logic drain_issue;
+  logic drain_fetch;
+  logic half_issue;
+  logic half_fetch;                       // point 2p+1, bits 63:32
+  logic drain_point_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_issue <= 1'b0;
+      drain_fetch <= 1'b0;
+    end else begin
+      drain_issue <= drain_next && !clearing;
+      drain_fetch <= drain_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    half_issue <= drain_bin[4];
+    half_fetch <= half_issue;
+  end
+
+  mcr_clock_gate u_gate_drain_point (
+    .clk,
+    .enable      (drain_fetch),
+    .test_enable (scan_en),
+    .gated_clk   (drain_point_clk)
+  );
+
+  always_ff @(posedge drain_point_clk) begin
+    drain_point <= half_fetch ? memory1_out[63:32] : memory1_out[31:0];
   end
 
   // READ TRACKING
@@ -419,7 +456,7 @@ module mcr_fft (
   logic        capture1_clk;
   logic        capture2_clk;
 
-  assign arrive_data = arrive.pass == 2'd1 ? drain_word : memory0_q;
+  assign arrive_data = arrive.pass == 2'd1 ? memory1_q : memory0_q;
 
   mcr_clock_gate u_gate_capture0 (
     .clk,
@@ -591,22 +628,13 @@ module mcr_fft (
   end
 
   // SCALE AND TWIDDLE
-  // The multiplier forms three products, Wr (x + y), x (Wi - Wr) and y (Wr + Wi), so the
-  // operand sums are prepared here.
   logic               scale_valid;
   logic               scale_odd;
   logic               scale_clk;
-  logic signed [15:0] rounded_real;
-  logic signed [15:0] rounded_imag;
   logic signed [15:0] scale_real;
   logic signed [15:0] scale_imag;
-  logic signed [16:0] scale_sum;
   logic signed [15:0] twiddle_real;
-  logic signed [16:0] twiddle_difference;
-  logic signed [16:0] twiddle_sum;
-
-  assign rounded_real = round_scale(output_real);
-  assign rounded_imag = round_scale(output_imag);
+  logic signed [15:0] twiddle_imag;
 
   mcr_clock_gate u_gate_scale (
     .clk,
@@ -616,38 +644,32 @@ module mcr_fft (
   );
 
   always_ff @(posedge scale_clk) begin
-    scale_real <= rounded_real;
-    scale_imag <= rounded_imag;
-    scale_sum <= 17'(rounded_real) + 17'(rounded_imag);
+    scale_real <= round_scale(output_real);
+    scale_imag <= round_scale(output_imag);
     twiddle_real <= output_twiddle_real;
-    twiddle_difference <= 17'(output_twiddle_imag) - 17'(output_twiddle_real);
-    twiddle_sum <= 17'(output_twiddle_real) + 17'(output_twiddle_imag);
+    twiddle_imag <= output_twiddle_imag;
   end
 
   // MULTIPLIER STAGE 1
-  // Each twiddle operand is split into a signed high part and an unsigned low byte.
+  // Each twiddle is split into a signed 6-bit high part and two unsigned 5-bit
+  // parts, to keep every partial product to three Booth rows.
   logic               multiply1_valid;
   logic               multiply1_odd;
   logic               multiply1_clk;
-  logic signed [7:0]  real_high_part;
-  logic signed [8:0]  real_low_part;
-  logic signed [8:0]  difference_high_part;
-  logic signed [8:0]  difference_low_part;
-  logic signed [8:0]  sum_high_part;
-  logic signed [8:0]  sum_low_part;
-  logic signed [24:0] sum_by_real_high;
-  logic signed [25:0] sum_by_real_low;
-  logic signed [24:0] real_by_difference_high;
-  logic signed [24:0] real_by_difference_low;
-  logic signed [24:0] imag_by_sum_high;
-  logic signed [24:0] imag_by_sum_low;
+  logic signed [5:0]  twiddle_part [2][3];         // [real, imag][low, middle, high]
+  logic signed [21:0] real_by_real [3];
+  logic signed [21:0] imag_by_imag [3];
+  logic signed [21:0] real_by_imag [3];
+  logic signed [21:0] imag_by_real [3];
 
-  assign real_high_part = twiddle_real[15:8];
-  assign real_low_part = {1'b0, twiddle_real[7:0]};
-  assign difference_high_part = twiddle_difference[16:8];
-  assign difference_low_part = {1'b0, twiddle_difference[7:0]};
-  assign sum_high_part = twiddle_sum[16:8];
-  assign sum_low_part = {1'b0, twiddle_sum[7:0]};
+  always_comb begin
+    twiddle_part[0][2] = twiddle_real[15:10];
+    twiddle_part[0][1] = {1'b0, twiddle_real[9:5]};
+    twiddle_part[0][0] = {1'b0, twiddle_real[4:0]};
+    twiddle_part[1][2] = twiddle_imag[15:10];
+    twiddle_part[1][1] = {1'b0, twiddle_imag[9:5]};
+    twiddle_part[1][0] = {1'b0, twiddle_imag[4:0]};
+  end
 
   mcr_clock_gate u_gate_multiply1 (
     .clk,
@@ -657,24 +679,22 @@ module mcr_fft (
   );
 
   always_ff @(posedge multiply1_clk) begin
-    sum_by_real_high <= 25'(scale_sum) * 25'(real_high_part);
-    sum_by_real_low <= 26'(scale_sum) * 26'(real_low_part);
-    real_by_difference_high <= 25'(scale_real) * 25'(difference_high_part);
-    real_by_difference_low <= 25'(scale_real) * 25'(difference_low_part);
-    imag_by_sum_high <= 25'(scale_imag) * 25'(sum_high_part);
-    imag_by_sum_low <= 25'(scale_imag) * 25'(sum_low_part);
+    for (int k = 0; k < 3; k++) begin
+      real_by_real[k] <= scale_real * twiddle_part[0][k];
+      imag_by_imag[k] <= scale_imag * twiddle_part[1][k];
+      real_by_imag[k] <= scale_real * twiddle_part[1][k];
+      imag_by_real[k] <= scale_imag * twiddle_part[0][k];
+    end
   end
 
   // MULTIPLIER STAGE 2
-  // I = Wr (x + y) - y (Wr + Wi) and Q = Wr (x + y) + x (Wi - Wr). The high sums are kept
-  // modulo 2^24, which is exact once they are shifted into the 32-bit total.
+  // I = x Wr - y Wi and Q = x Wi + y Wr, part by part. The high parts are kept
+  // modulo 2^22, which is exact once they are shifted into the 32-bit total.
   logic               multiply2_valid;
   logic               multiply2_odd;
   logic               multiply2_clk;
-  logic signed [23:0] real_high;
-  logic signed [26:0] real_low;
-  logic signed [23:0] imag_high;
-  logic signed [26:0] imag_low;
+  logic signed [22:0] real_part [3];
+  logic signed [22:0] imag_part [3];
 
   mcr_clock_gate u_gate_multiply2 (
     .clk,
@@ -684,10 +704,10 @@ module mcr_fft (
   );
 
   always_ff @(posedge multiply2_clk) begin
-    real_high <= 24'(sum_by_real_high - imag_by_sum_high);
-    real_low <= 27'(sum_by_real_low) - 27'(imag_by_sum_low);
-    imag_high <= 24'(sum_by_real_high + real_by_difference_high);
-    imag_low <= 27'(sum_by_real_low) + 27'(real_by_difference_low);
+    for (int k = 0; k < 3; k++) begin
+      real_part[k] <= 23'(real_by_real[k]) - 23'(imag_by_imag[k]);
+      imag_part[k] <= 23'(real_by_imag[k]) + 23'(imag_by_real[k]);
+    end
   end
 
   // MULTIPLIER STAGE 3
@@ -706,8 +726,8 @@ module mcr_fft (
   );
 
   always_ff @(posedge multiply3_clk) begin
-    product_real_full <= {real_high, 8'd0} + 32'(real_low);
-    product_imag_full <= {imag_high, 8'd0} + 32'(imag_low);
+    product_real_full <= (32'(real_part[2]) <<< 10) + (32'(real_part[1]) <<< 5) + 32'(real_part[0]);
+    product_imag_full <= (32'(imag_part[2]) <<< 10) + (32'(imag_part[1]) <<< 5) + 32'(imag_part[0]);
   end
 
   // PRODUCT ROUNDING

@@ -75,7 +75,7 @@ module meuse_mcr #(
   logic        filter_result_valid;
 
   // FFT TO DETECTOR
-  logic [63:0] drain_word;         // registered read data of memory 1
+  logic [31:0] drain_point;        // drained point, registered at memory 1
 
   // DETECTOR TO STEERING
   logic        det_valid;
@@ -188,7 +188,7 @@ module meuse_mcr #(
     .transform_valid,
     .filter_result,
     .filter_result_valid,
-    .drain_word
+    .drain_point
   );
 
   mcr_det u_det (
@@ -200,7 +200,7 @@ module meuse_mcr #(
     .frame_cycle,
     .drain_valid,
     .drain_phase,
-    .drain_word,
+    .drain_point,
     .threshold,
     .sfd0,
     .sfd1,
