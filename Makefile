@@ -32,6 +32,7 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.stamp
 
 # The study keeps the hierarchy, so that each unit's area can be read.
 synth-study:
+	mkdir -p build/synth_study
 	for taps in 6 7 8; do \
 	  TAPS=$$taps SYNTH_OUT=build/synth_study/taps$$taps SYNTH_HIERARCHY=1 \
 	    yosys -q -l build/synth_study/taps$$taps.log -c flow/synth.tcl > /dev/null & \
