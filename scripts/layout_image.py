@@ -12,6 +12,7 @@ options = technology.load_layout_options
 options.lefdef_config.map_file = os.path.join(platform, "sg13g2.map")
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.macro_resolution_mode = 1  # draw every cell from its LEF, since no GDS is loaded
 options.lefdef_config.produce_labels = False
 options.lefdef_config.produce_lef_labels = False
 options.lefdef_config.produce_pin_names = False
@@ -20,7 +21,6 @@ view = pya.LayoutView()
 view.load_layout(def_file, options, "")
 view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
 view.set_config("text-visible", "false")
-view.set_config("min-inst-label-size", "1000000")
 view.max_hier()
 view.zoom_fit()
 view.save_image(png, 1500, 1000)
