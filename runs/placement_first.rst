@@ -1,7 +1,7 @@
 First placed runs
 =================
 
-We ran ``make place`` four times while the units were still landing, each time on the RTL of the moment.
+We ran ``make place`` five times while the units were still landing, each time on the RTL of the moment.
 Every run goes from Yosys through the floorplan, the grid, timing-driven global placement with scan stitching, ``repair_design`` and detailed placement.
 Timing is read at the slow corner (1.08 V, 125 C) with 5% OCV, the setup uncertainties and ideal clocks, so no clock tree skew or latency is in these figures.
 
@@ -51,6 +51,14 @@ Results
      - 5.227
      - -36.3
      - 56.34%
+   * - E
+     - cfa6da1, from a clean checkout
+     - 31,916
+     - 1746.24 x 1164.24
+     - -0.947
+     - 4.973
+     - -27.4
+     - 55.72%
 
 The target is -0.36 ns on clk, which no run meets.
 Utilization is our measure (cells and macros over the core less the keep-out).
@@ -60,13 +68,15 @@ Failing paths
 -------------
 
 ``build/flow/reports/3_place_failing.txt`` lists the failing endpoints on clk grouped by start and end register.
-Every group is a register-to-register path inside one unit, and none comes from placement: run D's worst paths are about 6.5 ns of logic in one stage.
+Every group is a register-to-register path inside one unit, so the fixes belong in the RTL's pipelining.
 
 - Run A: the tracker hash, ``u_hop.u_hash.a1`` to ``u_hop.u_hash.c2`` (-2.95 ns) and ``b0`` to ``a1`` (-2.75 ns), with two mixing rounds in one stage.
 - Run B: the FFT multiplier operands, ``u_fft.twiddle_real`` to ``u_fft.imag_by_real_high`` (-1.59 ns), and the crossing from the port ``ahb_hresetn`` into ``u_seq.u_sync_hreset``.
   That crossing carried the 7.8 ns AHB input budget into a 7.1 ns bound (-1.26 ns), which commit 8e4bba2 removed by taking the clk copy from an hclk flip-flop.
 - Run C: ``u_det.half_select`` to the four detector products ``u_det.{ii,iq,qi,qq}_{low,high}`` (-1.11 ns).
   The select register drives about 100 loads through five buffer levels (1.5 ns) ahead of a 16x16 partial product in the same clock.
+- Run E: ``u_fft.scale_real`` to ``u_fft.real_by_imag`` (-0.95 ns, 21 endpoints) and to ``u_fft.real_by_real`` (-0.78 ns, 17 endpoints), and the hash stage ``u_hop.u_hash.c1`` to ``u_hop.u_hash.a2`` (-0.86 ns).
+  Every other group is within 0.4 ns.
 - Run D: ``u_fft.twiddle_imag`` to ``u_fft.real_by_imag_low`` (-1.19 ns), ``u_det.ii_middle`` to ``u_det.ii_product`` (-1.10 ns), the FFT ``scale_real`` and ``scale_imag`` operands to the partial products (-0.50 to -0.77 ns), ``u_det.qq_product`` to ``u_det.state_write_data`` (-0.50 ns) and ``u_pfb.product1_first`` to ``u_pfb.sum_imag`` (-0.46 ns).
 
 Scan enable slew
