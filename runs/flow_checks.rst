@@ -56,3 +56,15 @@ Findings
   Deleting every shape over the macro was caught.
 - Both scripts legalize the cells in their own session before they judge placement, supply and the keep-out, because some cells still straddle the keep-out's edge after global placement.
   The legalized database is not written.
+
+CI run
+------
+
+From a clean checkout of commit a487087, ``make ci-flow`` took 4 min 22 s on this machine.
+Both flow checks and the target check passed, with a starting utilization of 53.08% and 4,569 flip-flops in eight chains.
+Sign-off's early run passed ``exceptions`` and ``constrained`` and failed ``sdc`` on two kinds of item, so the target failed:
+
+- ``driver`` and ``load``: no ``[[timing.port]]`` entry gives a driver or ``load_ff``, while the SDC sets ``sg13g2_buf_4`` and 10 fF on every port.
+- ``input_delay/func`` and ``output_delay/func``: no entry gives a budget for the stitched scan ports in ``func``, where the SDC sets 3.5 ns on the clk chains and 7.8 ns on the hclk chain.
+
+In a scratch copy of the configuration, one ``[[timing.port]]`` for ``*`` with the driver and the load, and one for ``scan_*`` in ``func`` with 3.5 ns in and out, made all four early checks pass on the same database.
