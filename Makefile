@@ -15,7 +15,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth synth-study floorplan grid global-place place ci-flow FORCE
+.PHONY: synth synth-study floorplan global-place place ci-flow utilization FORCE
 
 # SYNTHESIS
 SYNTH_DIR := $(if $(filter 8,$(TAPS)),$(FLOW),build/synth_taps$(TAPS))
@@ -75,6 +75,10 @@ $(FLOW)/3_place.odb: $(FLOW)/3_1_global.odb $(FLOW)/place.stamp
 
 global-place: $(FLOW)/3_1_global.odb
 place: $(FLOW)/3_place.odb
+
+ODB ?= $(FLOW)/3_place.odb
+utilization:
+	UTILIZATION_ODB=$(ODB) $(OPENROAD) flow/utilization.tcl 2>&1 | grep '^utilization'
 
 # CI CHECKS
 # The flow runs through global placement. Each mode's constraints are read in
