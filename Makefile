@@ -15,7 +15,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth synth-study floorplan global-place place ci-flow utilization FORCE
+.PHONY: synth synth-study floorplan global-place place ci-flow utilization signoff-function ci FORCE
 
 # SYNTHESIS
 SYNTH_DIR := $(if $(filter 8,$(TAPS)),$(FLOW),build/synth_taps$(TAPS))
@@ -89,3 +89,14 @@ ci-flow: $(FLOW)/3_1_global.odb
 	CHECK_ODB=$(FLOW)/3_1_global.odb CHECK_MODE=func $(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(FLOW)/check_func.log
 	FLOORPLAN_ODB=$(FLOW)/2_1_floorplan.odb PLACED_ODB=$(FLOW)/3_1_global.odb $(OPENROAD) flow/check_targets.tcl 2>&1 | tee $(FLOW)/check_targets.log
 	signoff run signoff/meuse_mcr.toml --early $(FLOW)/3_1_global.odb 2>&1 | tee $(FLOW)/signoff_early.log
+
+# TESTBENCH AND MODEL
+include tb/bench.mk
+include model/cases.mk
+
+# FUNCTION CHECKS
+# Sign-off builds and runs the bench itself, so this needs only the sources.
+signoff-function:
+	signoff run signoff/meuse_mcr.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function 2>&1 | tee build/signoff_function.log
+
+ci: signoff-function ci-flow

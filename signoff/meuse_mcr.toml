@@ -16,9 +16,26 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# PORTS
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# The scan ports run on their chain's clock in functional mode too, and
+# carry half its period, which is no budget of the specification's.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
 # MACROS
+# The flow platform's copy of this Liberty gives A_DOUT a max_capacitance of
+# 6.4e-14 pF, which no driver meets, so every corner comes from the kit.
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
