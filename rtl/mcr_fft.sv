@@ -633,8 +633,8 @@ module mcr_fft (
   logic               scale_clk;
   logic signed [15:0] scale_real;
   logic signed [15:0] scale_imag;
-  logic signed [15:0] twiddle_real;
-  logic signed [15:0] twiddle_imag;
+  (* keep *) logic signed [15:0] twiddle_real [2];   // one copy per product
+  (* keep *) logic signed [15:0] twiddle_imag [2];
 
   mcr_clock_gate u_gate_scale (
     .clk,
@@ -646,8 +646,10 @@ module mcr_fft (
   always_ff @(posedge scale_clk) begin
     scale_real <= round_scale(output_real);
     scale_imag <= round_scale(output_imag);
-    twiddle_real <= output_twiddle_real;
-    twiddle_imag <= output_twiddle_imag;
+    twiddle_real[0] <= output_twiddle_real;
+    twiddle_real[1] <= output_twiddle_real;
+    twiddle_imag[0] <= output_twiddle_imag;
+    twiddle_imag[1] <= output_twiddle_imag;
   end
 
   // MULTIPLIER STAGE 1
@@ -656,19 +658,23 @@ module mcr_fft (
   logic               multiply1_valid;
   logic               multiply1_odd;
   logic               multiply1_clk;
-  logic signed [5:0]  twiddle_part [2][3];         // [real, imag][low, middle, high]
+  logic signed [5:0]  twiddle_part [2][2][3];      // [real, imag][copy][low, middle, high]
   logic signed [21:0] real_by_real [3];
   logic signed [21:0] imag_by_imag [3];
   logic signed [21:0] real_by_imag [3];
   logic signed [21:0] imag_by_real [3];
 
+  // The twiddle registers are doubled, because one copy feeding both of its
+  // products put the partial products 0.4 ns over the period after placement.
   always_comb begin
-    twiddle_part[0][2] = twiddle_real[15:10];
-    twiddle_part[0][1] = {1'b0, twiddle_real[9:5]};
-    twiddle_part[0][0] = {1'b0, twiddle_real[4:0]};
-    twiddle_part[1][2] = twiddle_imag[15:10];
-    twiddle_part[1][1] = {1'b0, twiddle_imag[9:5]};
-    twiddle_part[1][0] = {1'b0, twiddle_imag[4:0]};
+    for (int copy = 0; copy < 2; copy++) begin
+      twiddle_part[0][copy][2] = twiddle_real[copy][15:10];
+      twiddle_part[0][copy][1] = {1'b0, twiddle_real[copy][9:5]};
+      twiddle_part[0][copy][0] = {1'b0, twiddle_real[copy][4:0]};
+      twiddle_part[1][copy][2] = twiddle_imag[copy][15:10];
+      twiddle_part[1][copy][1] = {1'b0, twiddle_imag[copy][9:5]};
+      twiddle_part[1][copy][0] = {1'b0, twiddle_imag[copy][4:0]};
+    end
   end
 
   mcr_clock_gate u_gate_multiply1 (
@@ -680,10 +686,10 @@ module mcr_fft (
 
   always_ff @(posedge multiply1_clk) begin
     for (int k = 0; k < 3; k++) begin
-      real_by_real[k] <= scale_real * twiddle_part[0][k];
-      imag_by_imag[k] <= scale_imag * twiddle_part[1][k];
-      real_by_imag[k] <= scale_real * twiddle_part[1][k];
-      imag_by_real[k] <= scale_imag * twiddle_part[0][k];
+      real_by_real[k] <= scale_real * twiddle_part[0][0][k];
+      imag_by_imag[k] <= scale_imag * twiddle_part[1][0][k];
+      real_by_imag[k] <= scale_real * twiddle_part[1][1][k];
+      imag_by_real[k] <= scale_imag * twiddle_part[0][1][k];
     end
   end
 
