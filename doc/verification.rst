@@ -1,6 +1,68 @@
 Meuse-MCR verification
 ======================
 
+The top-level testbench (``tb/meuse_mcr_tb.sv``) drives the block only through its ports, as ``dut``, and checks every output against the specification or against the reference model's case files.
+It was written from the specification and the interface document, not from the RTL.
+Sign-off builds it with Verilator and runs each of its ten runs once (``signoff run signoff/meuse_mcr.toml --only bench``).
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - What it drives and checks
+     - Findings
+   * - ``test=workload``
+     - the workload case: 120 frames of noise and FSK bursts in ten channels, every slot load and start record at its exact edge, ``DROP_COUNT``, the map and the channel powers; prints ``FIGURE frame_clocks``, ``FIGURE detect_latency`` and ``FIGURE e2e_latency`` and fails if a latency differs from 8 or 380
+     - R7, R8
+   * - ``test=registers_tables``
+     - every register's reset value, write and read-back, W1C and read-only rules, ERROR on unmapped addresses and wrong sizes, and every table loaded and read back before enable and again after ``rst_n`` alone, each wait bounded
+     - R2
+   * - ``test=slots``
+     - slot exhaustion, ``RESERVE``, releases and re-grants, a release and a detect on one slot at one edge
+     - allocator rules
+   * - ``test=cadence``
+     - a missing word and misplaced valids set the cadence error, W1C clears it, and the schedule does not move
+     - cadence
+   * - ``test=reset_clk``
+     - ``rst_n`` alone in mid-traffic after an odd and an even number of bridge accesses, with one access in flight, then a register write, a register read and a table access right after the release
+     - R4, R5, S1, S2
+   * - ``test=reset_ahb``
+     - the same with ``ahb_hresetn`` alone
+     - R4, R5
+   * - ``test=reset_write``
+     - ``rst_n`` at 32 points of a coefficient write, then the whole table read back
+     - R6, S1
+   * - ``test=tracker``
+     - the tracker case: dwells of 15, 100, 250 and 255 ms, slot-number and time-base wraps, timing table and map after every tick, firmware writes during the write-back with the wait bounded
+     - R1, R10, S3, S5
+   * - ``test=startup``
+     - reset values of the outputs, the clearing pass, and no detect from the cleared state in the first frames
+     - R3
+   * - ``test=overflow``
+     - the overflow case: saturation in the filter, the butterflies and the twiddle products, compared with the model
+     - S4
+
+The testbench drives both resets high for three clocks at power-up and then asserts them, because the simulators apply an asynchronous reset only on its falling edge.
+Under Verilator no signal is unknown, so the unknown-value watchers of ``test=startup`` cannot fail there, and the four-state run below stands in for them.
+
+Sign-off function checks
+------------------------
+
+``make signoff-function`` runs sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks, and CI runs it at every landing.
+At commit 413f057 all five passed in 3 minutes 22 seconds on 8 cores.
+The mutants check drew 50 mutants and left three survivors, within its bars:
+
+* ``u_steer.frame_time`` without its reset: the register is loaded in every drained frame before any start record reads it, so no port shows the change
+* the acknowledge synchronizer in ``mcr_bridge`` shortened to one stage: the bridge then answers one ``hclk`` cycle earlier, which the bounded waits accept, and only metastability would show it
+* ``u_fft.point_active`` stuck at 1: the valid flags of the multiplier pipeline then stay high and its registers load in every clock, but the memory writes follow the frame schedule, so no port shows the change
+
+No test has been written for these three, and the reasons above are our reading of the RTL, not a proof.
+
 Case files
 ----------
 
