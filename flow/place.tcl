@@ -12,6 +12,31 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -verbose
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
+# TIMING REPAIR
+# Two rounds, because legalising the first round's buffers moves its paths.
+# Repair then leaves chains of rebuffer cells on side paths, which slow the
+# paths they were meant to isolate, so they are removed and the last round
+# only sizes and clones.
+repair_timing -setup -setup_margin 0.05
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05
+detailed_placement
+estimate_parasitics -placement
+
+set rebuffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match rebuffer* [$inst getName]]} {
+    lappend rebuffers [$inst getName]
+  }
+}
+puts "rebuffer cells removed: [llength $rebuffers]"
+if {[llength $rebuffers] > 0} {
+  remove_buffers {*}$rebuffers
+}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -skip_buffering
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

@@ -20,10 +20,12 @@ chformal -remove
 delete {t:$print}
 
 # GENERIC SYNTHESIS
+# Booth multipliers, because the default array mapping left every product stage
+# 0.3 to 0.6 ns slower after placement.
 if {$hierarchical} {
-  synth -top $design -run :fine
+  synth -top $design -booth -run :fine
 } else {
-  synth -top $design -flatten -run :fine
+  synth -top $design -flatten -booth -run :fine
 }
 synth -top $design -run fine:check
 opt -purge
