@@ -97,6 +97,7 @@ include model/cases.mk
 # FUNCTION CHECKS
 # Sign-off builds and runs the bench itself, so this needs only the sources.
 signoff-function:
+	mkdir -p build
 	signoff run signoff/meuse_mcr.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function 2>&1 | tee build/signoff_function.log
 
 ci: signoff-function ci-flow
