@@ -15,7 +15,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth synth-study floorplan global-place place ci-flow utilization signoff-function ci FORCE
+.PHONY: synth synth-study floorplan global-place place ci-flow utilization band-density signoff-function ci FORCE
 
 # SYNTHESIS
 SYNTH_DIR := $(if $(filter 8,$(TAPS)),$(FLOW),build/synth_taps$(TAPS))
@@ -79,6 +79,9 @@ place: $(FLOW)/3_place.odb
 ODB ?= $(FLOW)/3_place.odb
 utilization:
 	UTILIZATION_ODB=$(ODB) $(OPENROAD) flow/utilization.tcl 2>&1 | grep '^utilization'
+
+band-density:
+	BAND_ODB=$(ODB) $(OPENROAD) flow/band_density.tcl 2>&1 | grep '^fft band'
 
 # CI CHECKS
 # The flow runs through global placement. Each mode's constraints are read in

@@ -1,0 +1,82 @@
+Runs
+====
+
+Every flow run of the full block, with its stage reached and its main figures.
+WNS and TNS are setup slack on ``clk`` at the slow corner with OCV and uncertainty, and area is the placed standard-cell area with repair buffers.
+Hold, overflow and DRC count are given once a run reaches the stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL, flow
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC count
+     - Area (um2)
+     - Record
+   * - A
+     - first complete RTL
+     - placed
+     - -2.951
+     - -228.6
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - First placed runs
+   * - B
+     - before 8e4bba2
+     - placed
+     - -1.586
+     - -79.5
+     - not run
+     - not run
+     - not run
+     - 1,085,444 (cells and macros)
+     - First placed runs
+   * - C
+     - 8e4bba2
+     - placed
+     - -1.107
+     - -49.0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - First placed runs
+   * - D
+     - during cfa6da1
+     - placed
+     - -1.193
+     - -36.3
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - First placed runs
+   * - E
+     - cfa6da1
+     - placed
+     - -0.947
+     - -27.4
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - First placed runs
+   * - F
+     - 5306916, flow 30b2531
+     - placed
+     - -0.294
+     - -1.36
+     - not run
+     - not run
+     - not run
+     - 640,695
+     - Placement closure
+
+The records are ``runs/placement_first.rst`` (runs A to E) and ``runs/placement_closure.rst`` (run F).
