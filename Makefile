@@ -76,6 +76,76 @@ $(FLOW)/3_place.odb: $(FLOW)/3_1_global.odb $(FLOW)/place.stamp
 global-place: $(FLOW)/3_1_global.odb
 place: $(FLOW)/3_place.odb
 
+.PHONY: cts route finish gds views clock-report
+
+# CLOCK TREE
+# The tree is built in one session and repaired in the next, which reads the
+# SDC with the tree in place.
+$(FLOW)/cts.stamp: FORCE
+	$(call stamp,flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/cts_repair.tcl flow/clock_report.tcl constraints/func.sdc)
+
+$(FLOW)/4_cts.odb: $(FLOW)/3_place.odb $(FLOW)/cts.stamp
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW)/4_1_cts.log
+	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(FLOW)/4_cts.log
+	for corner in slow fast; do \
+	  CLOCK_ODB=$(FLOW)/4_cts.odb CLOCK_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl > $(FLOW)/4_cts_clock_$$corner.log 2>&1; \
+	done
+
+cts: $(FLOW)/4_cts.odb
+
+# ROUTING
+$(FLOW)/route.stamp: FORCE
+	$(call stamp,flow/route.tcl)
+
+$(FLOW)/5_route.odb: $(FLOW)/4_cts.odb $(FLOW)/route.stamp
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW)/5_route.log
+
+route: $(FLOW)/5_route.odb
+
+# FILL AND FINAL DATABASE
+$(FLOW)/finish.stamp: FORCE
+	$(call stamp,flow/finish.tcl scripts/layout_image.py)
+
+$(FLOW)/6_final.odb: $(FLOW)/5_route.odb $(FLOW)/finish.stamp
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW)/6_final.log
+	for corner in slow fast; do \
+	  CLOCK_ODB=$(FLOW)/6_final.odb CLOCK_SPEF=$(FLOW)/6_final.spef CLOCK_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl > $(FLOW)/6_final_clock_$$corner.log 2>&1; \
+	done
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(FLOW)/6_final.def -rd png=$(FLOW)/6_final.png -rd lefs="$(LEFS)" > $(FLOW)/6_final_image.log 2>&1
+
+finish: $(FLOW)/6_final.odb
+
+# GDS
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,256x48 256x32 256x16 256x64 64x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_$(macro)_c2_bm_bist.gds)
+
+$(FLOW)/gds.stamp: FORCE
+	$(call stamp,flow/gds.py)
+
+$(FLOW)/6_final.gds: $(FLOW)/6_final.odb $(FLOW)/gds.stamp
+	klayout -zz -r flow/gds.py -rd design=meuse_mcr -rd def_file=$(FLOW)/6_final.def -rd gds=$@ \
+	  -rd lefs="$(LEFS)" -rd cells="$(CELL_GDS)" 2>&1 | tee $(FLOW)/6_final_gds.log
+	test -s $@
+
+gds: $(FLOW)/6_final.gds
+
+# HAND-OFF VIEWS
+# Each Liberty corner is written in a session of its own.
+$(FLOW)/views.stamp: FORCE
+	$(call stamp,flow/views.tcl)
+
+$(FLOW)/meuse_mcr.lef: $(FLOW)/6_final.odb $(FLOW)/views.stamp
+	VIEWS_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/views_slow.log
+	VIEWS_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/views_fast.log
+
+views: $(FLOW)/meuse_mcr.lef $(FLOW)/6_final.gds
+
+CLOCK_ODB ?= $(FLOW)/4_cts.odb
+clock-report:
+	for corner in slow fast; do \
+	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl 2>&1 | grep -A20 '^clock '; \
+	done
+
 ODB ?= $(FLOW)/3_place.odb
 utilization:
 	UTILIZATION_ODB=$(ODB) $(OPENROAD) flow/utilization.tcl 2>&1 | grep '^utilization'
@@ -96,6 +166,7 @@ ci-flow: $(FLOW)/3_1_global.odb
 # TESTBENCH AND MODEL
 include tb/bench.mk
 include model/cases.mk
+include scripts/checks.mk
 
 # FUNCTION CHECKS
 # Sign-off builds and runs the bench itself, so this needs only the sources.
@@ -103,4 +174,7 @@ signoff-function:
 	mkdir -p build
 	signoff run signoff/meuse_mcr.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function 2>&1 | tee build/signoff_function.log
 
-ci: signoff-function ci-flow
+# The scan chains are stitched at global placement, so CI shifts through the
+# globally placed database.
+ci: signoff-function four-state ci-flow
+	$(MAKE) scan-shift SCAN_ODB=$(FLOW)/3_1_global.odb
