@@ -550,3 +550,126 @@ The ``hclk`` side synchronizes ``rst_n`` and the ready flag with two-flop ``hclk
      - The access ends with an ERROR response, unless its acknowledge was seen first.
 
 The ERROR response is the usual two cycles: ``hresp`` high with ``hreadyout`` low, then both high.
+
+Clocks, modes and test
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - ``clk``
+     - 7.102 ns
+     - 50 ns
+     - 210 ps
+     - 50 ps
+   * - ``hclk``
+     - ``hclk``
+     - 15.625 ns
+     - 50 ns
+     - 470 ps
+     - 50 ps
+
+There are no generated clocks and no clock multiplexers, and the test clocks enter through the same ports.
+In ``func`` the ports ``scan_en`` and ``scan_mode`` are held at 0 by case analysis, and in ``shift`` at 1.
+The two clocks are asynchronous, and every crossing between them keeps a bounded delay (``set_max_delay -ignore_clock_latency`` of 7.1 ns, with ``set_false_path -hold``) rather than clock groups.
+Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV derates, and hold also at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Scheme
+   * - ``rst_n``
+     - port to ``clk`` and to ``hclk``
+     - two-flop synchronizers
+   * - ``ahb_hresetn`` copy
+     - ``hclk`` flip-flop to ``clk``
+     - two-flop synchronizer
+   * - request toggle
+     - ``hclk`` to ``clk``
+     - four-flop synchronizer
+   * - acknowledge toggle, ready flag
+     - ``clk`` to ``hclk``
+     - two-flop synchronizers
+   * - address, write data, write flag
+     - ``hclk`` to ``clk``
+     - held while the request toggle crosses
+   * - read data
+     - ``clk`` to ``hclk``
+     - held while the acknowledge toggle crosses
+
+Every flip-flop is a scan flip-flop, swapped in at the floorplan stage.
+Eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) are stitched in placement order after global placement, chains 0 to 6 on ``clk`` and chain 7 on ``hclk``.
+No chain mixes clocks or ends on a synchronizer's first stage.
+Register groups with a load enable are clocked through ``mcr_clock_gate`` (67 gates), whose test enable is ``scan_en``.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, so the core is W = 1.5 H.
+The receive synthesizer's PLL takes the northwest corner, so a square keep-out of side H/4 holds no cells, macros, wires, supply straps or pins of the block.
+Starting utilization counts the standard cells and the 442,602 um2 of the eight macros over the core less the keep-out, which is ``1.4375 H^2``.
+At 53% and the floorplan's cell area of 581,169 um2 (run F), that area is 1,931,643 um2, so H is 1159 um.
+The flow derives the core from each synthesis in this way until RTL freeze fixes it, and the die adds 10.08 um on each side and 11.34 um at the top and bottom for rows and pins.
+Sign-off's ``utilisation_pct`` counts the whole core, and reads about two points lower.
+
+Macros are placed from the data flow, never turned by 90 degrees, with their pins toward the logic that uses them.
+The positions below are those of run F, on a core of 1746.24 x 1164.24 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Orientation
+     - Place (x, y of the lower left corner, um)
+   * - filter history 256x48
+     - 596 x 119
+     - MX, pins north
+     - 10, 11 (south edge, west corner)
+   * - filter coefficients 256x32
+     - 417 x 119
+     - R0, pins south
+     - 10, 416 (west edge, facing the history across the MAC lanes)
+   * - FFT memory 1
+     - 784 x 64
+     - MX, pins north
+     - 488, 340
+   * - FFT memory 0
+     - 784 x 64
+     - R0, pins south
+     - 488, 775
+   * - detector state 64x64
+     - 784 x 64
+     - MX, pins north
+     - 966, 11 (south edge, east of the AHB pins)
+   * - detector history 256x16
+     - 237 x 119
+     - R0, pins south
+     - 1513, 193 (above the east end of the state macro)
+   * - tracker MAC 256x64
+     - 784 x 119
+     - R0, pins south
+     - 340, 1051 (north edge, east of the keep-out)
+   * - tracker timing 256x32
+     - 417 x 119
+     - R0, pins south
+     - 1165, 1051 (north edge, east of the MAC table)
+
+The band between the FFT memories is 784.5 x 370.3 um, and the FFT logic fills it to 49.4% in run F.
+Macros keep 40 um channels, which carry soft placement blockages.
+The sample pins sit on the west edge below the keep-out, the time-base pins on the north edge east of the tracker macros, the slot pins on the east edge, and AHB, ``hclk`` and the scan ports on the south edge between the filter history and the detector state.
+
+The supply grid has Metal1 rails under every row and vertical TopMetal1 straps (2.2 um wide, 75.6 um pitch) that are the block's supply pins, with no ring.
+Metal5 straps every 15 um cross each SRAM and reach its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
+Over the rows the grid has no Metal5 straps, because they blocked the via stacks from the rails beneath them.
+No strap enters the keep-out.
+Signals route on Metal2 to Metal5, and TopMetal2 is left to the chip.

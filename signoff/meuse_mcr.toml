@@ -2,9 +2,12 @@ include = "signoff/meuse_mcr.limits.toml"
 design = "design.json"
 patience = 6
 
+[vars]
+stage = "6_final"                  # -D stage=3_place judges the placed database
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/6_final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/6_final.gds"
 
 # MODES
