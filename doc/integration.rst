@@ -8,7 +8,7 @@ Placement in the chip
 ---------------------
 
 * The block is a 3:2 rectangle whose outline is fixed at RTL freeze.
-  Until then the floorplan uses a core of about 1724 x 1149 um.
+  Until then the core follows each synthesis; the placed run F has a core of 1740.48 x 1160.46 um.
 * The northwest square, a quarter of the block height on a side, holds no cells, macros, wires, supply straps or pins of the block.
   It is left for the receive synthesizer's PLL.
 * Samples, ``clk`` and ``rst_n`` enter on the west edge, the time base on the north edge, and slot outputs and releases are on the east edge.

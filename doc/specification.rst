@@ -617,13 +617,13 @@ Floorplan
 The outline is a 3:2 rectangle, so the core is W = 1.5 H.
 The receive synthesizer's PLL takes the northwest corner, so a square keep-out of side H/4 holds no cells, macros, wires, supply straps or pins of the block.
 Starting utilization counts the standard cells and the 442,602 um2 of the eight macros over the core less the keep-out, which is ``1.4375 H^2``.
-The flow solves this for H from the synthesized cell area, and in run F it gave a core of 1746.24 x 1164.24 um.
+The flow solves this for H from the synthesized cell area, and in run F it gave a core of 1740.48 x 1160.46 um.
 The swap to scan flip-flops then raises the cell area to 581,169 um2, so the starting utilization measures 52.89%.
 The core follows each synthesis in this way until RTL freeze fixes it, and the die adds 10.08 um on each side and 11.34 um at the top and bottom for rows and pins.
 Sign-off's ``utilisation_pct`` counts the whole core, and reads about two points lower.
 
 Macros are placed from the data flow, never turned by 90 degrees, with their pins toward the logic that uses them.
-The positions below are those of run F, on a core of 1746.24 x 1164.24 um.
+The positions below are those of run F, on a core of 1740.48 x 1160.46 um.
 
 .. list-table::
    :header-rows: 1

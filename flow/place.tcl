@@ -43,6 +43,10 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+# Repair buffers come after the grid's global_connect, so their supply pins
+# are tied here.
+global_connect
+
 write_db $build_dir/3_place.odb
 write_def $build_dir/3_place.def
 

@@ -54,7 +54,9 @@ Four changes went into run F, each tried first on a scratch copy of the same dat
      - 0
 
 The starting utilization of run F's floorplan is 52.89% over the core less the keep-out and 50.69% over the whole core.
-The core is 1746.24 x 1164.24 um (2,019,757 um2) and the keep-out 290 um on a side.
+On the placed database our script reads 55.97% and 53.64% over the whole core, and sign-off's placement check (``signoff run --only placement,macros,grid -D stage=3_place``) gives ``utilisation_pct`` 53.64, the same figure.
+That run also passed the macros check and found 13,606 supply pins of repair buffers on no net, because the placement stage ran no ``global_connect`` after repair; the stage now runs it before writing the database.
+The core is 1740.48 x 1160.46 um (2,019,757 um2) and the keep-out 290 um on a side.
 
 Remaining paths
 ---------------
