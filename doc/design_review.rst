@@ -47,7 +47,7 @@ First review
      - ``rst_n`` near the edge of a table write corrupts another word through a partly reset address.
      - medium
      - SRAM address and data registers have no reset, and the reset is synchronized on both edges, so macro pins change only at clock edges.
-     - ``test=reset_write``: ``rst_n`` at every phase of a coefficient write, then the whole table read back; the structural check in the flow's target script is not built yet
+     - ``test=reset_write``: ``rst_n`` at every phase of a coefficient write, then the whole table read back; the flow's target check, which finds every SRAM address, data and mask pin (506) driven by a register whose reset is tied off
    * - R7
      - The detect latency is 8 clocks by the usual count, not 7, so no spare clock exists.
      - low

@@ -255,6 +255,72 @@ if {$chained != [dict size $flops]} {
   fail "[expr {[dict size $flops] - $chained}] scan flip-flops are in no chain"
 }
 
+# SRAM INPUT REGISTERS
+# A reset in mid-write must not move an SRAM address or data pin, so every
+# flip-flop that drives one has its reset pin tied high. The driver is found
+# through the buffers and delay cells that repair puts in front of the pins.
+proc driving_instance {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [[$pin getMTerm] getSigType] eq "SIGNAL"} {
+        lappend inputs $pin
+      }
+    }
+    if {[[$inst getMaster] isSequential] || [llength $inputs] != 1} {
+      return $inst
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+set sram_registers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^A_(ADDR|DIN|BM)\[} $pin] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [driving_instance $iterm]
+    if {$driver eq "" || ![[$driver getMaster] isSequential]} {
+      continue
+    }
+    incr sram_registers
+    set reset [$driver findITerm RESET_B]
+    if {$reset eq "NULL"} {
+      continue
+    }
+    set reset_tied 0
+    foreach candidate [[$reset getNet] getITerms] {
+      if {[$candidate isOutputSignal] && [string match sg13g2_tiehi* [[[$candidate getInst] getMaster] getName]]} {
+        set reset_tied 1
+      }
+    }
+    if {!$reset_tied} {
+      fail "[$inst getName]/$pin is driven by [$driver getName], whose reset is not tied off"
+    }
+  }
+}
+if {$sram_registers == 0} {
+  fail "no register found in front of an SRAM address or data pin"
+}
+puts "sram inputs: $sram_registers address, data and mask pins come from registers without reset"
+
 # ROUTING LAYERS
 set tech [ord::get_db_tech]
 lassign [split $signal_layers -] lowest highest

@@ -40,6 +40,9 @@ On the unchanged database both scripts pass, with a starting utilization of 53.0
    * - Scan flip-flops and chains
      - one scan flip-flop of chain 7 swapped back to ``sg13g2_dfrbpq_1``
      - ``is sg13g2_dfrbpq_1, not a scan flip-flop``, ``chain 7 does not reach scan_out[7]`` and ``91 scan flip-flops are in no chain``
+   * - SRAM input registers
+     - the reset pin of ``u_pfb.coef_address[0]``, which drives the coefficient macro's ``A_ADDR[0]``, moved from its tie cell to ``rst_clk_n`` (scratch copy of the globally placed database of commit 26c5a82)
+     - ``u_pfb.u_coef.g_256x32.u_macro/A_ADDR[0] is driven by u_pfb.coef_address\[0\]$_DFF_P_, whose reset is not tied off``
    * - Routing layers
      - ``set_routing_layers -signal Metal1-Metal5`` stored in the database
      - ``database routes signals on Metal1-Metal5, target Metal2-Metal5``
