@@ -11,118 +11,139 @@ First review
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 27
+   :widths: 5 26 7 25 22 15
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - R1
      - A neighbor with a 255 ms dwell gets a wrong slot number after about 9 s when slots are counted as powers of two of microseconds, and a shifted time base gives only 14 of the 16 slot bits.
      - high
      - A timing entry holds dwell, slot number and elapsed milliseconds, advanced by a 1 ms tick from a wrap-safe compare.
      - ``test=tracker``: model vectors with dwells of 15, 100, 250 and 255 ms across the slot-number wrap and the time-base wrap, timing table and map checked after each tick
+     - passes at commit 413f057
    * - R2
      - Firmware loads a table before the frames start, no firmware slot comes, and the AHB bus hangs.
      - high
      - While the frame engine is stopped every macro clock belongs to firmware, and each table has a stated longest wait.
      - ``test=registers_tables``: every register and table loaded and read back before enable and after ``rst_n`` alone, each wait bounded
+     - passes at 413f057
    * - R3
      - Random SRAM contents after power-up raise false detects and unknown outputs.
      - high
      - A 256-clock clearing pass after reset, and again on every rising enable for the five frame memories.
      - ``test=startup``; the four-state Icarus run is not built yet
+     - ``test=startup`` and the four-state run pass (8,822 clk cycles, no unknown output)
    * - R4
      - One reset alone leaves the bridge toggles unequal, so an access is replayed, dropped or invented.
      - high
      - Either reset resets the ``clk`` half, which copies the request toggle into the acknowledge toggle on release; an access in flight during ``rst_n`` ends with ERROR; no write is posted.
      - ``test=reset_clk`` and ``test=reset_ahb``: each reset alone after an odd and an even number of accesses, one access in flight
+     - both pass at 413f057
    * - R5
      - A re-synchronized ``ahb_hresetn`` loses the first transfer after reset.
      - high
      - The slave uses ``ahb_hresetn`` directly, released synchronously by AHB; only its ``clk`` copy is synchronized.
      - ``test=reset_ahb`` and ``test=reset_clk``: a register write, a register read and a table access in the first cycle after release; recovery and removal on ``hclk`` in the sign-off timing run
+     - both pass at 413f057; recovery and removal not run yet
    * - R6
      - ``rst_n`` near the edge of a table write corrupts another word through a partly reset address.
      - medium
      - SRAM address and data registers have no reset, and the reset is synchronized on both edges, so macro pins change only at clock edges.
      - ``test=reset_write``: ``rst_n`` at every phase of a coefficient write, then the whole table read back; the flow's target check, which finds every SRAM address, data and mask pin (506) driven by a register whose reset is tied off
+     - passes; target check passes on run F
    * - R7
      - The detect latency is 8 clocks by the usual count, not 7, so no spare clock exists.
      - low
      - The specification states 8 clocks and defines both reference points.
      - ``test=workload``: ``FIGURE detect_latency`` and the locked goals
+     - 8 clocks, spread 0
    * - R8
      - Rotating four pages literally puts both transform pages in one single-port macro every other frame.
      - low
      - Each memory is its own two-page ping-pong buffer, and the transform uses only even frame cycles.
      - Immediate assertions in ``mcr_fft`` on every macro access, and ``test=workload`` comparing every drained sample with the model
+     - no assertion fired; workload passes
    * - R9
      - SRAM inputs driven straight from a register miss hold by 0.23 to 0.70 ns.
      - medium
      - Delay cells at the macro pin edges, inserted by hold repair after the clock tree.
      - Hold slack at the slow and fast corners in the first routed sign-off run (not made yet)
+     - not run yet
    * - R10
      - A read-modify-write sweep of 256 entries needs 1.45 frames.
      - medium
      - Every sweep only reads and advances on the fly; the write-back runs behind a pointer in the free clocks.
      - ``test=tracker``: firmware writes timing entries during the write-back, map checked against the model, wait checked against the bound
+     - passes; longest timing-table wait 808 of 1089 hclk cycles
    * - R11
      - The FFT logic does not fit a 250 um band between the two FFT memories.
      - medium
      - The band is about 370 um.
      - The density map and layout picture of the placed run (runs/)
+     - 49.4% in run F
    * - R12
      - Two definitions of utilization give two outlines.
      - medium
      - The 53% is measured over the core less the keep-out by the project's script; sign-off's ``utilisation_pct`` is reported beside it.
      - The floorplan target check in CI
+     - 52.89% at the floorplan of run F (50.69% over the whole core); target check passes
    * - R13
      - ``TAPS`` does not move the cell count.
      - low
      - The first synthesis measures 6, 7 and 8 taps and keeps the value nearest the planned size.
      - The synthesis record in runs/
+     - 6, 7 and 8 taps within 0.6%; 8 kept
    * - R14
      - Turned SRAMs are not reached by the horizontal Metal5 straps, and their pins fall under their Metal3 blockage.
      - high
      - No macro is turned by 90 degrees.
      - The floorplan target check in CI (macro orientations) and sign-off's macros and grid checks
+     - target check passes on run F; sign-off macros check passes on run F
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 27
+   :widths: 5 26 7 25 22 15
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - S1
      - An asynchronous reset that falls just before a ``clk`` edge in mid-write lets the macro enable and the address register sample different halves of the change, so another table word is written.
      - high
      - ``rst_n`` and the ``clk`` copy of ``ahb_hresetn`` are synchronized on assertion as well as release, so every ``clk`` register changes at one edge and recovery and removal are timed.
      - ``test=reset_write`` and ``test=reset_clk``; the race itself needs timing, so the sign-off recovery and removal checks cover it
+     - both pass at 413f057; recovery and removal not run yet
    * - S2
      - ``rst_n`` clears the ``hclk`` bridge half asynchronously, so the slave can see equal toggles before the flag and answer OKAY for a lost access.
      - high
      - The ``hclk`` half is never cleared by ``rst_n``. The slave sees ``rst_n`` and the ready flag only through two-flop ``hclk`` synchronizers, and the ``clk`` half restores equal toggles at least four clocks after it drops ready.
      - ``test=reset_clk``: access in flight during ``rst_n`` must end with ERROR
+     - passes at 413f057
    * - S3
      - The 1 ms tick has no defined start, so a time base far from zero at reset freezes or races the tracker, and entries loaded before enable are late.
      - high
      - The next tick time is loaded with the time base plus 1000 at reset release, and ticks and the write-back run while the frame engine is stopped.
      - ``test=tracker`` with a time base far from zero at reset and entries loaded before enable
+     - passes at 413f057 (time base from 0xFFFFEA84)
    * - S4
      - A twiddle rotation can raise a component by 1.414 and wrap 16 bits, and the filter's rounding position was not given.
      - medium
      - The filter rounds away 12 bits, and every filter sum and every FFT rounding saturates to 16 bits, in the RTL and the model.
      - ``test=overflow``: the 30000 + 30000j case through the filter and FFT, compared with the model
+     - passes at 413f057
    * - S5
      - The timing write-back needs a read and a write per entry, so it takes six frames, and firmware held off for three frames can write an entry before the pointer reaches it.
      - medium
      - Two accesses per entry (47 entries a frame, six frames), firmware held off from the tick until the last write, and the longest wait stated as six frames plus the access slot.
      - ``test=tracker``: firmware writes during the write-back land after it, within the stated wait
+     - passes at 413f057
