@@ -58,3 +58,39 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds the scan enable and the reset bypass low"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave ignores the burst type and the protection signals, which AHB-Lite lets a slave do (interface document, Registers), and needs only bit 1 of htrans, because NONSEQ and SEQ both start a transfer and IDLE and BUSY neither"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request_toggle", "u_bridge.acknowledge_toggle", "u_bridge.ready"]
+reason = "the bridge's request toggle (four stages into clk), its acknowledge toggle and the clk half's ready flag (two stages into hclk), each through mcr_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_seq.u_sync_reset.stage", "u_bridge.u_reset_sync.stage"]
+reason = "the raw rst_n enters only its clk and hclk synchronizers; in scan_mode the ports drive the resets directly"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["hclk_reset_n"]
+reason = "the hclk copy of ahb_hresetn enters only the clk synchronizer that builds the reset of the clk half of the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_address", "u_bridge.hold_write_data", "u_bridge.hold_write"]
+reason = "held in hclk registers while the request toggle crosses; the clk copy loads under a clock gate enabled by the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge_read_data"]
+to = ["ahb_hrdata"]
+reason = "read data held in a clk register while the acknowledge toggle crosses; the slave selects it only after the synchronized acknowledge"
