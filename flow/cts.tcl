@@ -1,0 +1,125 @@
+source [file dirname [info script]]/corners.tcl
+
+set_thread_count $thread_count
+read_db $build_dir/3_place.odb
+read_corner_views {slow fast}
+read_constraints $root_dir/constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# MACRO CLOCK PINS
+# The tree builder gives macros a tree of their own, balanced apart from the
+# registers. Their clock pins are taken off the clock net here and hung on
+# leaves of the register tree afterwards, so that a macro is clocked like
+# the registers that drive its inputs.
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm A_CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "macro clock: [$inst getName] has no clock net"
+  }
+  lappend macro_clock_pins [list $iterm [$net getName]]
+  $iterm disconnect
+}
+puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 holds on clock nets too, so the leaf clusters
+# are 8 sinks at most. The tree builder splits clk into a tree for the clock
+# gates and one for the registers and delays the second to match, so the
+# port drives both roots directly. A buffer at the clock pin lengthened that
+# delay chain and cost 0.16 ns of setup slack.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size 8 \
+  -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load
+
+# MACROS ON THE REGISTER TREE
+# Each macro joins the nearest leaf net of its clock that still has room
+# below the fanout limit. Leaves are found by walking down the tree from the
+# clock net through the tree's buffers only, so that no macro lands behind a
+# clock gate.
+proc is_register {inst} {
+  return [string match sg13g2_*df* [[$inst getMaster] getName]]
+}
+
+proc tree_leaves {root_name} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set pending [list [$block findNet $root_name]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set below {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [$inst findITerm X]
+        lappend below [$output getNet]
+      }
+    }
+    if {[llength $below] == 0} {
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+          incr registers
+        }
+      }
+      if {$registers > 0} {
+        lappend leaves $net
+      }
+    } else {
+      lappend pending {*}$below
+    }
+  }
+  return $leaves
+}
+
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+foreach entry $macro_clock_pins {
+  lassign $entry iterm root_name
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach leaf [tree_leaves $root_name] {
+    if {[sink_count $leaf] >= 8} {
+      continue
+    }
+    foreach driver [$leaf getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "macro clock: no leaf of $root_name has room for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts [format "macro clock: %s on %s, %.0f um from its driver" [[$iterm getInst] getName] [$best getName] [expr {$best_distance / [$block getDbUnitsPerMicron]}]]
+}
+
+detailed_placement
+
+write_db $build_dir/4_1_cts.odb
