@@ -1,0 +1,57 @@
+source [file dirname [info script]]/corners.tcl
+
+load_routed_stage $build_dir/4_cts.odb
+set_dont_use $dont_use_cells
+set reports $build_dir/reports
+file mkdir $reports
+
+# GLOBAL ROUTE
+# Metal2 and Metal3 are derated by a third to leave room for pin access.
+# Derating them by 0.65 and 0.5 left global routing overflowing after 30
+# rounds.
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.2
+set_global_routing_layer_adjustment Metal5 0.2
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_stage_timing $reports/5_1_grt_before_repair.txt
+
+# REPAIR AT GLOBAL ROUTE
+# Global routing finds long nets that placement underestimated, with slews
+# over the limit, so slew and capacitance are repaired here, and hold once
+# more with the routed clock nets. Setup is left to the earlier stages,
+# because repair_timing -setup at this stage took eight minutes to move the
+# worst path from -2.54 to -1.75 ns. The repairs run outside an incremental
+# global route, since repair_timing inside one stopped with GRT-0229.
+repair_design
+repair_timing -hold -hold_margin 0.03
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+check_antennas -report_file $reports/5_1_antennas.log
+
+write_db $build_dir/5_1_grt.odb
+write_guides $build_dir/route.guide
+estimate_parasitics -global_routing
+report_stage_timing $reports/5_1_grt_timing.txt
+
+# GATE TO DETAILED ROUTING
+# Global routing has already stopped on any overflow. Detailed routing takes
+# most of the run, so it starts only when the slow-corner setup slack and
+# the hold slack at both corners are within these floors. A first look at
+# the layout may lower them through ROUTE_SETUP_FLOOR and ROUTE_HOLD_FLOOR.
+set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -0.3}]
+set hold_floor [expr {[info exists ::env(ROUTE_HOLD_FLOOR)] ? $::env(ROUTE_HOLD_FLOOR) : -0.05}]
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_wns < $setup_floor || $hold_wns < $hold_floor} {
+  error [format "global route: setup %.3f ns and hold %.3f ns, floors %.2f and %.2f" $setup_wns $hold_wns $setup_floor $hold_floor]
+}
