@@ -10,6 +10,12 @@ synth = "build/flow/synth.v"
 odb = "build/flow/$stage.odb"
 gds = "build/flow/6_final.gds"
 
+# DECKS
+# The block has over 10,000 cells, so the extra rules are left out as at a
+# release, because they run on one core and would take most of the run.
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"
