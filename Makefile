@@ -94,11 +94,14 @@ $(FLOW)/4_cts.odb: $(FLOW)/3_place.odb $(FLOW)/cts.stamp
 cts: $(FLOW)/4_cts.odb
 
 # ROUTING
+# Global routing stops on overflow, and on slack below the floors that
+# flow/route.tcl states, before the detailed router starts.
 $(FLOW)/route.stamp: FORCE
-	$(call stamp,flow/route.tcl)
+	$(call stamp,flow/route.tcl flow/route_detail.tcl)
 
 $(FLOW)/5_route.odb: $(FLOW)/4_cts.odb $(FLOW)/route.stamp
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW)/5_route.log
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW)/5_1_grt.log
+	$(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(FLOW)/5_route.log
 
 route: $(FLOW)/5_route.odb
 
