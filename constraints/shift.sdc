@@ -22,16 +22,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [get_ports *]
 
 # CLOCK DOMAIN CROSSINGS
-# The test clocks enter through the functional ports and stay asynchronous.
-# No chain mixes clocks, so the crossings are those of the functional mode
-# and keep the same bound of one functional clk period.
-set_max_delay 7.1 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# Asynchronous crossing, bounded to one functional clk period.
-set_max_delay 7.1 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# Asynchronous crossing, no hold relation.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-# Asynchronous crossing, no hold relation.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# In shift the tester drives both clocks at 20 MHz from one source with
+# aligned edges, so paths between them are timed as synchronous, with no
+# exception. No chain crosses clocks. The reset ports drive the flip-flop
+# resets of both domains in scan_mode, and a 7.1 ns crossing bound would
+# leave no room for their 10 ns input budget.
 
 # PORTS ON CLK
 # The tester drives rst_n on the clk edge in shift, so it is timed like a data input.

@@ -578,7 +578,8 @@ Clocks, modes and test
 
 There are no generated clocks and no clock multiplexers, and the test clocks enter through the same ports.
 In ``func`` the ports ``scan_en`` and ``scan_mode`` are held at 0 by case analysis, and in ``shift`` at 1.
-The two clocks are asynchronous, and every crossing between them keeps a bounded delay (``set_max_delay -ignore_clock_latency`` of 7.1 ns, with ``set_false_path -hold``) rather than clock groups.
+The two clocks are asynchronous in ``func``, and every crossing between them keeps a bounded delay (``set_max_delay -ignore_clock_latency`` of 7.1 ns, with ``set_false_path -hold``) rather than clock groups.
+In ``shift`` the tester drives both clocks at 20 MHz from one source with aligned edges, so paths between them are timed as synchronous.
 Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV derates, and hold also at the fast corner.
 
 .. list-table::

@@ -79,4 +79,16 @@ Hold, overflow and DRC count are given once a run reaches the stage that measure
      - 640,695
      - Placement closure
 
-The records are ``runs/placement_first.rst`` (runs A to E) and ``runs/placement_closure.rst`` (run F).
+   * - G
+     - 5306916, flow d4598ea
+     - routed, filled, GDS
+     - -2.389 (extracted)
+     - -225.2
+     - -0.158 slow, -0.056 fast
+     - 0
+     - 0 (router), 0 antenna
+     - 1,172,715 (cells and macros)
+     - First routed run
+
+The records are ``runs/placement_first.rst`` (runs A to E), ``runs/placement_closure.rst`` (run F), ``runs/route_first.rst`` (run G) and ``runs/global_route_timing.rst`` (why run G lost setup at global route).
+The first full sign-off run is recorded in ``runs/signoff_first.rst``.
