@@ -3,12 +3,13 @@ design = "design.json"
 patience = 6
 
 [vars]
+flow = "build/flow"                # -D flow=FOLDER judges a frozen copy of the flow's outputs
 stage = "6_final"                  # -D stage=3_place judges the placed database
 
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/6_final.gds"
 
 # DECKS
 # The block has over 10,000 cells, so the extra rules are left out as at a
