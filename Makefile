@@ -15,7 +15,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth synth-study floorplan global-place place ci-flow utilization band-density signoff-function ci FORCE
+.PHONY: synth synth-study floorplan global-place place ci-flow utilization band-density signoff-function ci signoff FORCE
 
 # SYNTHESIS
 SYNTH_DIR := $(if $(filter 8,$(TAPS)),$(FLOW),build/synth_taps$(TAPS))
@@ -181,3 +181,12 @@ signoff-function:
 # globally placed database.
 ci: signoff-function four-state ci-flow
 	$(MAKE) scan-shift SCAN_ODB=$(FLOW)/3_1_global.odb
+
+# FULL SIGN-OFF
+# From a clean checkout this rebuilds every stage to GDS and the views, then
+# runs the whole sign-off and the project's own scripts. It takes hours.
+signoff: gds views
+	mkdir -p build
+	signoff run signoff/meuse_mcr.toml -j 8 2>&1 | tee build/signoff_full.log
+	$(MAKE) four-state
+	$(MAKE) scan-shift SCAN_ODB=$(FLOW)/6_final.odb

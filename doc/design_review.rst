@@ -48,7 +48,7 @@ First review
      - high
      - The slave uses ``ahb_hresetn`` directly, released synchronously by AHB; only its ``clk`` copy is synchronized.
      - ``test=reset_ahb`` and ``test=reset_clk``: a register write, a register read and a table access in the first cycle after release; recovery and removal on ``hclk`` in the sign-off timing run
-     - both pass at 413f057; recovery and removal not run yet
+     - both pass at 413f057; recovery and removal met in func at every corner in the first full sign-off run
    * - R6
      - ``rst_n`` near the edge of a table write corrupts another word through a partly reset address.
      - medium
@@ -72,7 +72,7 @@ First review
      - medium
      - Delay cells at the macro pin edges, inserted by hold repair after the clock tree.
      - Hold slack at the slow and fast corners in the first routed sign-off run (not made yet)
-     - not run yet
+     - open: after routing, hold misses by 0.137 ns slow and 0.061 ns fast at the detector state SRAM and FFT memory 0 data inputs; 299 delay cells and 228 buffers drive SRAM pins (first routed run)
    * - R10
      - A read-modify-write sweep of 256 entries needs 1.45 frames.
      - medium
@@ -122,7 +122,7 @@ Second review
      - high
      - ``rst_n`` and the ``clk`` copy of ``ahb_hresetn`` are synchronized on assertion as well as release, so every ``clk`` register changes at one edge and recovery and removal are timed.
      - ``test=reset_write`` and ``test=reset_clk``; the race itself needs timing, so the sign-off recovery and removal checks cover it
-     - both pass at 413f057; recovery and removal not run yet
+     - both pass at 413f057; recovery and removal met in func at every corner in the first full sign-off run
    * - S2
      - ``rst_n`` clears the ``hclk`` bridge half asynchronously, so the slave can see equal toggles before the flag and answer OKAY for a lost access.
      - high

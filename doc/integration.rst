@@ -46,5 +46,6 @@ The end-to-end latency is 380 clocks of ``clk`` (2.699 us), which firmware subtr
 Hand-off views
 --------------
 
-The block is handed over as GDS, LEF, Liberty at the slow and fast corners, the scan-inserted netlist, SPEF and the SDC of each mode, all built from the routed database.
-No routed database exists yet, so none of these views has been built.
+The block is handed over as GDS, LEF, Liberty at the slow and fast corners, the scan-inserted netlist, SPEF and the SDC of each mode.
+``make finish``, ``make gds`` and ``make views`` build them from the routed database into ``build/flow/`` (``6_final.gds``, ``meuse_mcr.lef``, ``meuse_mcr_slow.lib``, ``meuse_mcr_fast.lib``, ``6_final.v``, ``6_final.spef``, ``6_final.sdc``).
+The views of the first routed run exist, but the block they describe is not signed off, and no other tool has read the LEF and Liberty back yet.
