@@ -23,10 +23,16 @@ set_load 0.010 [get_ports *]
 
 # CLOCK DOMAIN CROSSINGS
 # In shift the tester drives both clocks at 20 MHz from one source with
-# aligned edges, so paths between them are timed as synchronous, with no
-# exception. No chain crosses clocks. The reset ports drive the flip-flop
+# aligned edges, so setup between them is timed as synchronous, with no
+# bound of its own. No chain crosses clocks. The reset ports drive the flip-flop
 # resets of both domains in scan_mode, and a 7.1 ns crossing bound would
 # leave no room for their 10 ns input budget.
+
+# Paths between the clocks keep no hold relation, as in func: every flip-flop
+# captures its scan input in shift, and no chain crosses the clocks.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# Same reason, the other way.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # PORTS ON CLK
 # The tester drives rst_n on the clk edge in shift, so it is timed like a data input.
