@@ -82,6 +82,39 @@ In shift the worst paths were ``ahb_hresetn`` into the recovery of the clk half 
 The reset ports carry the 10 ns shift budget, and the shift SDC still bounded every path between the clocks to 7.1 ns, so these could not pass.
 Commit 6e0de63 times the two test clocks together in shift, and the second run below checks it.
 
+Second run and the shift constraints
+------------------------------------
+
+With the pending list in place, we repeated the whole run with ``--record`` on the same frozen copy and the shift SDC of commit 6e0de63.
+It gave SIGNOFF OPEN: 24 checks passed, and ``drc``, ``parasitics``, ``slack``, ``clocks`` and ``electrical`` stayed open under their rows.
+Shift setup and recovery now passed, but timing the two test clocks together also timed hold on the functional crossings, which missed by 1.26 ns (``u_bridge.hold_address`` to ``u_bridge.copy_address``).
+Every flip-flop captures its scan input in shift, so commit 017b042 keeps the hold false paths between the clocks there, as in func.
+A third run of the timing checks (``--only slack,sdc,constrained,exceptions --record``) then left in shift only the hold misses at the SRAM data inputs, the same as in func, and wrote its figures to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ns), first run
+     - Setup WNS (ns), third run
+     - Hold WNS (ns), third run
+   * - func, slow
+     - -3.241
+     - -3.241
+     - -0.137
+   * - func, fast
+     - 1.852
+     - 1.852
+     - -0.061
+   * - shift, slow
+     - -9.720
+     - met
+     - -0.137
+   * - shift, fast
+     - -5.384
+     - met
+     - -0.061
+
 Not checked
 -----------
 

@@ -16,6 +16,7 @@ Sign-off times the flat block with extracted parasitics at every corner and 5% O
 | Compute clock 140.8 MHz (7.102 ns), setup uncertainty 210 ps, slow corner | setup WNS -3.241 ns, 437 endpoints | full sign-off run | open |
 | Fabric clock 64 MHz, setup uncertainty 470 ps | setup +3.67 ns after routing | run G | met |
 | Hold 50 ps, slow and fast corners | -0.137 ns slow, -0.061 ns fast, at SRAM data inputs | full sign-off run | open |
+| Scan shift at 20 MHz on both clocks, every port 10 ns | setup and recovery met, hold -0.137 ns at the same SRAM inputs | third timing run | hold open |
 | Port budgets (samples 3.2, time base 3.9, releases 2.8, slots 2.8, AHB 7.8 ns) | `sdc`, `constrained` and `exceptions` pass | full sign-off run | constraints met, slack open |
 | Frame period 352 clocks | 352 | `test=workload`, full sign-off run | met |
 | Detect latency at most 8 clocks, always the same | 8, spread 0 | `test=workload` | met |
@@ -32,7 +33,7 @@ Sign-off times the flat block with extracted parasitics at every corner and 5% O
 ## What is closed and what is open
 
 The block is **not signed off**.
-The first full `signoff run` on the routed block gave SIGNOFF FAIL, and every miss now stands in `signoff/pending` with its figure (`runs/signoff_first.rst`).
+The first full `signoff run` on the routed block gave SIGNOFF FAIL; with every miss in `signoff/pending` with its figure, the second gave SIGNOFF OPEN (`runs/signoff_first.rst`), and its figures are in `runs/signoff.csv`.
 
 Closed:
 - the specification, interface, review table and integration notes
