@@ -437,7 +437,7 @@ For three words the hash is ``a = b = c = 0xdeadbefb``, ``a += key[0]``, ``b += 
    c ^= b; c -= rot(b, 24)
 
 where ``rot`` is a 32-bit left rotation and the result is c.
-The hash is pipelined at about two mixing rounds a stage.
+The hash is pipelined at one mixing line a stage, because two 32-bit subtractions in one stage missed the period by about 2 ns.
 Each valid entry sets its channel's bit in a new 64-bit map, and the new map replaces the expected-channel map in tracker cycle 270 of every sweep.
 The allocator therefore uses a map that is at most one frame old.
 
