@@ -90,5 +90,5 @@ Hold, overflow and DRC count are given once a run reaches the stage that measure
      - 1,172,715 (cells and macros)
      - First routed run
 
-The records are ``runs/placement_first.rst`` (runs A to E), ``runs/placement_closure.rst`` (run F), ``runs/route_first.rst`` (run G) and ``runs/global_route_timing.rst`` (why run G lost setup at global route).
-The first full sign-off run is recorded in ``runs/signoff_first.rst``.
+The records are First placed runs (runs A to E), Placement closure (run F), First routed run (run G) and Setup at global route (why run G lost setup at global route).
+The sign-off runs on run G are recorded in First full sign-off run.

@@ -33,7 +33,7 @@ Sign-off times the flat block with extracted parasitics at every corner and 5% O
 ## What is closed and what is open
 
 The block is **not signed off**.
-The first full `signoff run` on the routed block gave SIGNOFF FAIL; with every miss in `signoff/pending` with its figure, the second gave SIGNOFF OPEN (`runs/signoff_first.rst`), and its figures are in `runs/signoff.csv`.
+The first full `signoff run` on the routed block gave SIGNOFF FAIL; with every miss in `signoff/pending` with its figure, the second gave SIGNOFF OPEN (run record First full sign-off run), and its figures are in `runs/signoff.csv`.
 
 Closed:
 - the specification, interface, review table and integration notes
@@ -44,19 +44,21 @@ Closed:
 - the four-state Icarus run of the RTL and the scan shift simulation through every chain of the routed netlist
 
 Open:
-- setup at the slow corner (-3.24 ns), because nets between the SRAMs' pins and their logic are routed round the macros; the floorplan and the detector's drain path need rework (`runs/global_route_timing.rst`)
+- setup at the slow corner (-3.24 ns), because nets between the SRAMs' pins and their logic are routed round the macros; the floorplan and the detector's drain path need rework (run record Setup at global route)
 - hold at two SRAMs' data inputs, slew, capacitance and fanout limits, clock-pin slew on one gated tree, one net without parasitics, and 132 DRC markers at the coefficient SRAM
 - the RTL freeze and its outline, which wait for the timing fixes because some of them may change the RTL
 - the core-wide Metal5 straps: the grid has Metal5 straps only over the SRAMs, because core-wide ones blocked the vias from the Metal1 rails
 
 ## Documents
 
-- `doc/specification.rst`: the plan of record, with the frame schedule, number formats, latencies, resets and floorplan.
-- `doc/interface.rst`: ports, registers and the ordering of requests that meet.
-- `doc/design_review.rst`: the review findings and the runs that cover them.
-- `doc/verification.rst`: the testbench runs, the reference model and its case files.
-- `doc/integration.rst`: notes for the chip team.
-- `runs/`: one table of the flow runs and a record of each run that decided something.
+The documents are in `doc/`, in reStructuredText:
+- Meuse-MCR specification: the plan of record, with the frame schedule, number formats, latencies, resets, clocks and floorplan
+- Meuse-MCR interface: ports, registers and the ordering of requests that meet
+- Meuse-MCR design review: the review findings, the runs that cover them and their results
+- Meuse-MCR verification: the testbench runs, the sign-off function checks, the reference model and its case files
+- Meuse-MCR integration notes: for the chip team
+
+`runs/` holds one table of the flow runs (Runs) and a record of each run that decided something.
 
 ## Tools
 
