@@ -96,24 +96,31 @@ A third run of the timing checks (``--only slack,sdc,constrained,exceptions --re
 
    * - Mode, corner
      - Setup WNS (ns), first run
-     - Setup WNS (ns), third run
-     - Hold WNS (ns), third run
+     - Setup WNS and TNS (ns), third run
+     - Hold WNS and TNS (ns), third run
    * - func, slow
      - -3.241
-     - -3.241
-     - -0.137
+     - -3.241, -354.6 (437 endpoints)
+     - -0.137, -0.515 (11 endpoints)
+   * - func, typical
+     - 0.899
+     - 0.899
+     - -0.079, -0.311 (13 endpoints)
    * - func, fast
      - 1.852
      - 1.852
-     - -0.061
+     - -0.061, -0.481 (23 endpoints)
    * - shift, slow
      - -9.720
      - met
-     - -0.137
+     - -0.137, -0.515 (11 endpoints)
    * - shift, fast
      - -5.384
      - met
-     - -0.061
+     - -0.061, -0.480 (23 endpoints)
+
+Our own utilization script reads 60.59% on the routed database over the core less the keep-out (58.06% over the whole core, as sign-off's ``utilisation_pct``), against 52.89% at the floorplan; the rest is repair buffers, the clock tree and hold cells.
+DRC found 132 markers, all of one rule, and LVS none.
 
 Not checked
 -----------
