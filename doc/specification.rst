@@ -490,7 +490,8 @@ The request path has one more stage than that reset path, so a reset that arrive
 Firmware waits
 ~~~~~~~~~~~~~~
 
-A register access completes in the first ``clk`` cycle after the request is seen.
+A register access completes in the second ``clk`` cycle after the request is seen.
+The first cycle decodes the register index into a one-hot select, and the second reads the registers through it, because the registers lie in every unit across the block.
 A table access waits for its macro's next firmware clock.
 
 .. list-table::

@@ -173,7 +173,8 @@ module mcr_bridge (
   typedef enum logic [1:0] {
     IDLE,
     EXECUTE,                       // decode the copied request
-    WAIT                           // table request out, waiting for its unit
+    WAIT,                          // table request out, waiting for its unit
+    READ                           // register access, read mux from the decoded select
   } state_t;
 
   // REQUEST SYNCHRONIZER
@@ -242,7 +243,7 @@ module mcr_bridge (
   assign power_request = (state == EXECUTE) & power_window & !copy_write;
 
   assign table_done = coef_done | hop_done | power_done;
-  assign register_complete = (state == EXECUTE) & !table_access;
+  assign register_complete = (state == READ);
   assign table_complete = (state == WAIT) & table_done;
   assign complete = register_complete | table_complete;
 
@@ -260,13 +261,16 @@ module mcr_bridge (
           if (table_access) begin
             state <= WAIT;
           end else begin
+            state <= READ;
+          end
+        end
+        WAIT: begin
+          if (table_done) begin
             state <= IDLE;
           end
         end
         default: begin
-          if (table_done) begin
-            state <= IDLE;
-          end
+          state <= IDLE;
         end
       endcase
     end
@@ -445,29 +449,67 @@ module mcr_bridge (
   end
 
   // REGISTER READS
+  // The register index is decoded into a one-hot select in EXECUTE, and the
+  // read mux runs in READ. The sources sit in every unit across the block, so
+  // the copied address and the mux would not fit into one clock together.
+  logic [14:0] register_select;
   logic [31:0] register_read_data;
 
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 15; index++) begin
+      register_select[index] <= (register_index == 6'(index));
+    end
+  end
+
   always_comb begin
-    case (register_index)
-      CTRL:        register_read_data = {31'd0, enable};
-      STATUS:      register_read_data = {29'd0, clearing, running, cadence_error};
-      THRESHOLD:   register_read_data = {30'd0, threshold};
-      SFD0:        register_read_data = {16'd0, sfd0};
-      SFD1:        register_read_data = {16'd0, sfd1};
-      POWER_FLOOR: register_read_data = power_floor;
-      RESERVE:     register_read_data = {28'd0, reserve};
-      DROP_COUNT:  register_read_data = drop_count;
-      SLOT_BUSY:   register_read_data = {24'd0, slot_busy};
-      SLOT_CHAN0:  register_read_data = {2'd0, slot_channels[23:18], 2'd0, slot_channels[17:12],
-                                         2'd0, slot_channels[11:6], 2'd0, slot_channels[5:0]};
-      SLOT_CHAN1:  register_read_data = {2'd0, slot_channels[47:42], 2'd0, slot_channels[41:36],
-                                         2'd0, slot_channels[35:30], 2'd0, slot_channels[29:24]};
-      FRAME_COUNT: register_read_data = frame_count;
-      MAP0:        register_read_data = expected_map[31:0];
-      MAP1:        register_read_data = expected_map[63:32];
-      TRACKER:     register_read_data = {31'd0, writeback_active};
-      default:     register_read_data = 32'd0;
-    endcase
+    register_read_data = '0;
+    if (register_select[CTRL]) begin
+      register_read_data = register_read_data | {31'd0, enable};
+    end
+    if (register_select[STATUS]) begin
+      register_read_data = register_read_data | {29'd0, clearing, running, cadence_error};
+    end
+    if (register_select[THRESHOLD]) begin
+      register_read_data = register_read_data | {30'd0, threshold};
+    end
+    if (register_select[SFD0]) begin
+      register_read_data = register_read_data | {16'd0, sfd0};
+    end
+    if (register_select[SFD1]) begin
+      register_read_data = register_read_data | {16'd0, sfd1};
+    end
+    if (register_select[POWER_FLOOR]) begin
+      register_read_data = register_read_data | power_floor;
+    end
+    if (register_select[RESERVE]) begin
+      register_read_data = register_read_data | {28'd0, reserve};
+    end
+    if (register_select[DROP_COUNT]) begin
+      register_read_data = register_read_data | drop_count;
+    end
+    if (register_select[SLOT_BUSY]) begin
+      register_read_data = register_read_data | {24'd0, slot_busy};
+    end
+    if (register_select[SLOT_CHAN0]) begin
+      register_read_data = register_read_data | {2'd0, slot_channels[23:18], 2'd0, slot_channels[17:12],
+                                                 2'd0, slot_channels[11:6], 2'd0, slot_channels[5:0]};
+    end
+    if (register_select[SLOT_CHAN1]) begin
+      register_read_data = register_read_data | {2'd0, slot_channels[47:42], 2'd0, slot_channels[41:36],
+                                                 2'd0, slot_channels[35:30], 2'd0, slot_channels[29:24]};
+    end
+    if (register_select[FRAME_COUNT]) begin
+      register_read_data = register_read_data | frame_count;
+    end
+    if (register_select[MAP0]) begin
+      register_read_data = register_read_data | expected_map[31:0];
+    end
+    if (register_select[MAP1]) begin
+      register_read_data = register_read_data | expected_map[63:32];
+    end
+    if (register_select[TRACKER]) begin
+      register_read_data = register_read_data | {31'd0, writeback_active};
+    end
   end
 
   // READ DATA HOLDING REGISTER

@@ -228,6 +228,7 @@ module mcr_pfb #(
   logic [47:0] history_q;
   logic        history_q_clk;
   logic        coef_q_clk;
+  logic [31:0] coef_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -258,6 +259,21 @@ module mcr_pfb #(
   end
 
   always_ff @(posedge coef_q_clk) begin
+    coef_q <= coef_out;
+  end
+
+  // The firmware copy has its own register at the pins, so that the lane
+  // register drives only the MAC lanes and not the long net to the bridge.
+  logic coef_firmware_clk;
+
+  mcr_clock_gate u_gate_coef_firmware (
+    .clk,
+    .enable      (firmware_fetch),
+    .test_enable (scan_en),
+    .gated_clk   (coef_firmware_clk)
+  );
+
+  always_ff @(posedge coef_firmware_clk) begin
     coef_read_data <= coef_out;
   end
 
@@ -308,8 +324,8 @@ module mcr_pfb #(
     for (int lane = 0; lane < 2; lane++) begin
       sample_real[lane] = history_q[24 * lane + 12 +: 12];
       sample_imag[lane] = history_q[24 * lane +: 12];
-      coef_high[lane] = coef_read_data[16 * lane + 8 +: 8];
-      coef_low[lane] = {1'b0, coef_read_data[16 * lane +: 8]};
+      coef_high[lane] = coef_q[16 * lane + 8 +: 8];
+      coef_low[lane] = {1'b0, coef_q[16 * lane +: 8]};
     end
   end
 
