@@ -2,7 +2,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 TAPS ?= 8
-FLOW := build/flow
+FLOW ?= build/flow
+export FLOW_DIR := $(FLOW)
 OPENROAD := openroad -no_init -exit
 RTL := $(sort $(wildcard rtl/*.sv))
 
@@ -105,11 +106,24 @@ $(FLOW)/5_route.odb: $(FLOW)/4_cts.odb $(FLOW)/route.stamp
 
 route: $(FLOW)/5_route.odb
 
+# POST-ROUTE REPAIR
+# Slew, capacitance, setup and hold are repaired on extracted parasitics, and
+# the nets that changed are routed again.
+.PHONY: eco
+
+$(FLOW)/eco.stamp: FORCE
+	$(call stamp,flow/corners.tcl flow/eco.tcl constraints/func.sdc)
+
+$(FLOW)/5_2_eco.odb: $(FLOW)/5_route.odb $(FLOW)/eco.stamp
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/5_2_eco.log
+
+eco: $(FLOW)/5_2_eco.odb
+
 # FILL AND FINAL DATABASE
 $(FLOW)/finish.stamp: FORCE
 	$(call stamp,flow/finish.tcl scripts/layout_image.py)
 
-$(FLOW)/6_final.odb: $(FLOW)/5_route.odb $(FLOW)/finish.stamp
+$(FLOW)/6_final.odb: $(FLOW)/5_2_eco.odb $(FLOW)/finish.stamp
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW)/6_final.log
 	for corner in slow fast; do \
 	  CLOCK_ODB=$(FLOW)/6_final.odb CLOCK_SPEF=$(FLOW)/6_final.spef CLOCK_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl > $(FLOW)/6_final_clock_$$corner.log 2>&1; \

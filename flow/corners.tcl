@@ -20,7 +20,7 @@ proc load_routed_stage {odb {corners {slow fast}}} {
   set ::clock_tree_built 1
   read_constraints $::root_dir/constraints/func.sdc
   set_propagated_clock [all_clocks]
-  source $::platform_dir/setRC.tcl
+  read_wire_rc $corners
 }
 
 # Worst setup and hold slack for each corner and clock, then the totals and

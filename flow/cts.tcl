@@ -4,7 +4,7 @@ set_thread_count $thread_count
 read_db $build_dir/3_place.odb
 read_corner_views {slow fast}
 read_constraints $root_dir/constraints/func.sdc
-source $platform_dir/setRC.tcl
+read_wire_rc {slow fast}
 set_dont_use $dont_use_cells
 
 # MACRO CLOCK PINS
@@ -38,6 +38,46 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 8 \
   -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load
+
+# FANOUT ON THE TREE
+# The tree builder can leave a gated tree's root buffer with more loads than
+# the fanout limit of 8 (16 on the tracker map trees). Such a net's loads are
+# split into groups of at most 8 by position, and every group gets a buffer of
+# the driver's master, so that all loads keep the same depth.
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [$iterm getName] $x $y]
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 8 || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  set sorted [lsort -real -index 1 $loads]
+  set buffer_master [[[$driver getInst] getMaster] getName]
+  for {set group 0} {$group < $groups} {incr group} {
+    set pins {}
+    foreach load [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+      lappend pins [get_pins [lindex $load 0]]
+    }
+    insert_buffer -buffer_cell $buffer_master -net [get_nets [$net getName]] -load_pins $pins \
+      -buffer_name clkfanout_${split_nets}_$group -net_name clkfanout_net_${split_nets}_$group
+  }
+  puts [format "clock fanout: %s split from %d loads into %d groups" [$net getName] [llength $loads] $groups]
+  incr split_nets
+}
+puts "clock nets split for fanout: $split_nets"
 
 # MACROS ON THE REGISTER TREE
 # Each macro joins the nearest leaf net of its clock that still has room

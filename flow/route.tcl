@@ -21,12 +21,12 @@ report_stage_timing $reports/5_1_grt_before_repair.txt
 
 # REPAIR AT GLOBAL ROUTE
 # Global routing finds long nets that placement underestimated, with slews
-# over the limit, so slew and capacitance are repaired here, and hold once
-# more with the routed clock nets. Setup is left to the earlier stages,
-# because repair_timing -setup at this stage took eight minutes to move the
-# worst path from -2.54 to -1.75 ns. The repairs run outside an incremental
-# global route, since repair_timing inside one stopped with GRT-0229.
+# over the limit, so slew, capacitance and setup are repaired here, and hold
+# once more with the routed clock nets. The repairs run outside an
+# incremental global route, since repair_timing inside one stopped with
+# GRT-0229.
 repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 20
 repair_timing -hold -hold_margin 0.03
 global_route -start_incremental
 detailed_placement

@@ -2,7 +2,9 @@
 set design meuse_mcr
 set flow_dir [file dirname [file normalize [info script]]]
 set root_dir [file dirname $flow_dir]
-if {![info exists build_dir]} {
+if {[info exists ::env(FLOW_DIR)]} {
+  set build_dir [file normalize $::env(FLOW_DIR)]
+} elseif {![info exists build_dir]} {
   set build_dir $root_dir/build/flow
 }
 
@@ -109,7 +111,41 @@ proc load_stage {odb} {
   read_db $odb
   read_timing_views
   read_constraints $::root_dir/constraints/func.sdc
-  source $::platform_dir/setRC.tcl
+  read_wire_rc
+}
+
+# WIRE PARASITICS
+# The platform's layer values are scaled by corner as sign-off scales its
+# extraction (max RC at slow, min RC at fast), and vias take sign-off's cut
+# resistances, which are ten times the platform's. A session with one corner
+# times the slow one.
+array set rc_scale {slow 1.11 typ 1.0 fast 0.89}
+set via_resistance {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+proc read_wire_rc {{corners {}}} {
+  set rc_file [open $::platform_dir/setRC.tcl]
+  set lines [split [read $rc_file] \n]
+  close $rc_file
+  set rc_found 0
+  foreach corner [expr {[llength $corners] > 0 ? $corners : "slow"}] {
+    set corner_option [expr {[llength $corners] > 0 ? [list -corner $corner] : {}}]
+    set scale $::rc_scale($corner)
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+        set_layer_rc -layer $layer -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}] {*}$corner_option
+        incr rc_found
+      } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+        set_wire_rc $kind -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}] {*}$corner_option
+        incr rc_found
+      }
+    }
+    foreach {via ohms} $::via_resistance {
+      set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}] {*}$corner_option
+    }
+  }
+  if {$rc_found == 0} {
+    error "wire parasitics: no layer values read from $::platform_dir/setRC.tcl"
+  }
 }
 
 proc dbu {value} {

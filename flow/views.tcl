@@ -25,7 +25,7 @@ close $view_file
 set ::clock_tree_built 1
 read_constraints $view_sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+read_wire_rc [list $corner]
 read_spef $build_dir/6_final.spef
 
 # TIMING MODEL
