@@ -44,7 +44,7 @@ synth-study:
 
 # FLOORPLAN AND GRID
 $(FLOW)/floorplan.stamp: FORCE
-	$(call stamp,flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl constraints/func.sdc constraints/shift.sdc,$(FLOW_CELL_AREA))
+	$(call stamp,flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl constraints/func.sdc constraints/shift.sdc)
 
 $(FLOW)/2_1_floorplan.odb: $(FLOW)/synth.v $(FLOW)/floorplan.stamp
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW)/2_1_floorplan.log

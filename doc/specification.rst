@@ -619,9 +619,37 @@ Floorplan
 The outline is a 3:2 rectangle, so the core is W = 1.5 H.
 The receive synthesizer's PLL takes the northwest corner, so a square keep-out of side H/4 holds no cells, macros, wires, supply straps or pins of the block.
 Starting utilization counts the standard cells and the 442,602 um2 of the eight macros over the core less the keep-out, which is ``1.4375 H^2``.
-The flow solves this for H from the synthesized cell area, and in run F it gave a core of 1740.48 x 1160.46 um.
-The swap to scan flip-flops then raises the cell area to 581,169 um2, so the starting utilization measures 52.89%.
-The core follows each synthesis in this way until RTL freeze fixes it, and the die adds 10.08 um on each side and 11.34 um at the top and bottom for rows and pins.
+The flow solved this for H from the synthesized cell area until RTL freeze, and the die adds 10.08 um on each side and 11.34 um at the top and bottom for rows and pins.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit af70030.
+Its synthesis gives 30,280 cells without buffers (38,383 with them), 4,617 flip-flops and 68 clock gates, with 552,775 um2 of cell area.
+With the swap to scan flip-flops the cell area is 583,673 um2, so 53% starting utilization gives a core of 1740.48 x 1160.46 um (307 rows by 3,626 sites), on which the utilization measures 53.02%.
+The outline is fixed from then on, and the floorplan script states it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 1740.48
+     - 1160.46
+     - 2,019,757
+   * - Die
+     - 1760.64
+     - 1183.14
+     - 2,083,084
+   * - Keep-out (northwest)
+     - 290.12
+     - 290.12
+     - 84,167
+
+Every later RTL change needs a reason from a report, a review finding or a failing test, and is listed here.
 Sign-off's ``utilisation_pct`` counts the whole core, and reads about two points lower.
 
 Macros are placed from the data flow, never turned by 90 degrees, with their pins toward the logic that uses them.

@@ -19,9 +19,13 @@ remove_buffers
 source $flow_dir/scan_swap.tcl
 
 # OUTLINE
-# The core is sized for the target utilization of cells and macros over the
-# core less the keep-out. FLOW_CELL_AREA stands in for the cell area before
-# the first synthesis exists.
+# The outline was fixed at RTL freeze (RTL of commit af70030), where 53%
+# starting utilization of cells and macros over the core less the keep-out
+# gave a core of 307 rows by 3,626 sites. The die is 1760.64 x 1183.14 um.
+# The utilization that the current netlist gives is printed beside it.
+set core_height [expr {307 * $row_height}]
+set core_width [expr {3626 * $site_width}]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -35,15 +39,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-if {[info exists ::env(FLOW_CELL_AREA)]} {
-  set cell_area $::env(FLOW_CELL_AREA)
-}
-
-set usable_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {sqrt($usable_area / ($aspect_ratio - $keepout_fraction * $keepout_fraction))}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set usable_area [expr {$core_width * $core_height - pow($keepout_fraction * $core_height, 2)}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, starting utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / $usable_area}]]
 
 set core_x0 $die_margin_x
 set core_y0 $die_margin_y
