@@ -112,7 +112,7 @@ route: $(FLOW)/5_route.odb
 .PHONY: eco
 
 $(FLOW)/eco.stamp: FORCE
-	$(call stamp,flow/corners.tcl flow/eco.tcl constraints/func.sdc)
+	$(call stamp,flow/corners.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc)
 
 $(FLOW)/5_2_eco.odb: $(FLOW)/5_route.odb $(FLOW)/eco.stamp
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/5_2_eco.log
@@ -121,12 +121,12 @@ eco: $(FLOW)/5_2_eco.odb
 
 # FILL AND FINAL DATABASE
 $(FLOW)/finish.stamp: FORCE
-	$(call stamp,flow/finish.tcl scripts/layout_image.py)
+	$(call stamp,flow/finish.tcl flow/extract.tcl scripts/layout_image.py)
 
 $(FLOW)/6_final.odb: $(FLOW)/5_2_eco.odb $(FLOW)/finish.stamp
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW)/6_final.log
 	for corner in slow fast; do \
-	  CLOCK_ODB=$(FLOW)/6_final.odb CLOCK_SPEF=$(FLOW)/6_final.spef CLOCK_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl > $(FLOW)/6_final_clock_$$corner.log 2>&1; \
+	  CLOCK_ODB=$(FLOW)/6_final.odb CLOCK_SPEF=$(FLOW)/6_final_$$corner.spef CLOCK_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl > $(FLOW)/6_final_clock_$$corner.log 2>&1; \
 	done
 	klayout -zz -r scripts/layout_image.py -rd def_file=$(FLOW)/6_final.def -rd png=$(FLOW)/6_final.png -rd lefs="$(LEFS)" > $(FLOW)/6_final_image.log 2>&1
 

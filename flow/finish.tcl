@@ -1,6 +1,6 @@
 source [file dirname [info script]]/corners.tcl
 
-load_routed_stage $build_dir/5_route.odb
+load_routed_stage $build_dir/5_2_eco.odb
 set reports $build_dir/reports
 file mkdir $reports
 
@@ -28,10 +28,8 @@ write_verilog -remove_cells $physical_only $build_dir/6_final.v
 write_sdc $build_dir/6_final.sdc
 
 # EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+source $flow_dir/extract.tcl
+extract_corners 6_final
 
 # TIMING
 report_stage_timing $reports/6_final_timing.txt

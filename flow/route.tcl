@@ -24,13 +24,19 @@ report_stage_timing $reports/5_1_grt_before_repair.txt
 # over the limit, so slew, capacitance and setup are repaired here, and hold
 # once more with the routed clock nets. The repairs run outside an
 # incremental global route, since repair_timing inside one stopped with
-# GRT-0229.
+# GRT-0229. Only the changed nets are routed again, so that the other nets
+# keep the routes that the repairs were sized for. Where that leaves overflow
+# (after 530 setup buffers it did once), the block is routed again from
+# scratch.
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 20
 repair_timing -hold -hold_margin 0.03
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+if {[catch {global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt} message]} {
+  puts "global route: incremental routing failed ($message), routing every net again"
+  global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion_full.rpt -verbose
+}
 estimate_parasitics -global_routing
 
 # ANTENNAS

@@ -26,7 +26,7 @@ set ::clock_tree_built 1
 read_constraints $view_sdc
 set_propagated_clock [all_clocks]
 read_wire_rc [list $corner]
-read_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final_$corner.spef
 
 # TIMING MODEL
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib

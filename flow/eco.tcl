@@ -1,0 +1,161 @@
+source [file dirname [info script]]/corners.tcl
+
+load_routed_stage $build_dir/5_route.odb
+set_dont_use $dont_use_cells
+set reports $build_dir/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+source $flow_dir/extract.tcl
+
+extract_corners 5_route
+report_stage_timing $reports/5_2_eco_before_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_2_eco_before_electrical.rpt
+
+# ROUTING SETTINGS
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.2
+set_global_routing_layer_adjustment Metal5 0.2
+
+# SNAPSHOT
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc cell_place {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+}
+
+# PASSES
+# A second pass sees the wires of the first pass's buffers, which the first
+# repair_design sized without any wire load.
+set setup_margin 0.05
+set hold_margin 0.05
+set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 2}]
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  if {$pass > 1} {
+    extract_corners 5_2_eco_pass$pass
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+  set place_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set place_before [$inst getName] [cell_place $inst]
+  }
+  set cells_before [llength [$block getInsts]]
+
+  # REPAIR
+  # Every net that repair leaves alone keeps its extracted parasitics, and
+  # repair_timing estimates the nets that it changes from the incremental global
+  # route. repair_design runs without a parasitics source of its own: with the
+  # global routes taken from the wires it stopped with RSZ-0074, and after it
+  # had buffered on Steiner trees, repair_timing stopped with GRT-0703. Its
+  # buffers are therefore sized without wire load, and a routed fanout buffer
+  # can still break the slew limit.
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  report_stage_timing $reports/5_2_eco_repair_timing_$pass.txt
+
+  # LEGALIZATION
+  # Cells that repair left alone are locked, so that only new and resized cells
+  # move and the rest of the routing stays valid.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $place_before $name]
+        && [dict get $place_before $name] eq [cell_place $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # STALE WIRES
+  # A net whose pins changed or moved loses its wire, and the detailed router
+  # routes it again from the new guides.
+  set stale {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set stale $name $net
+    }
+  }
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set known [dict exists $place_before $name]
+    if {$known && [dict get $place_before $name] eq [cell_place $inst]} {
+      continue
+    }
+    if {$known} {
+      incr changed
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set stale [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $stale {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $changed resized or moved, [dict size $stale] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
+
+  # DETAILED ROUTE
+  set drc_report $reports/5_2_eco_drc.rpt
+  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+
+  # Each antenna repair reruns the router's first passes, so at most three
+  # rounds are taken.
+  set round 0
+  while {[check_antennas] > 0 && $round < 3} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route -output_drc $drc_report -verbose 1
+    incr round
+  }
+  check_antennas -report_file $reports/5_2_eco_antennas.log
+
+  # The router leaves its report empty when it ends clean.
+  if {![file exists $drc_report]} {
+    error "eco: no router report $drc_report"
+  }
+  set report [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+  if {$violations > 0} {
+    error "eco: detailed route left $violations violations, see $drc_report"
+  }
+  check_placement -verbose
+  puts "eco: pass $pass of $passes routed"
+}
+
+write_db $build_dir/5_2_eco.odb
+
+# TIMING
+extract_corners 5_2_eco
+report_stage_timing $reports/5_2_eco_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_2_eco_electrical.rpt
