@@ -147,3 +147,44 @@ Second review
      - Two accesses per entry (47 entries a frame, six frames), firmware held off from the tick until the last write, and the longest wait stated as six frames plus the access slot.
      - ``test=tracker``: firmware writes during the write-back land after it, within the stated wait
      - passes at 413f057
+
+Findings from the routed runs
+-----------------------------
+
+These cases were found in the reports of the first full sign-off run and the runs after it, not in a review of the plan.
+They change the RTL or the floorplan, so they are listed with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 25 22 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - L1
+     - The copied address drives the register read mux, whose sources lie in every unit, and the result must reach the read-data register in the same clock: -3.24 ns from ``table_index[0]`` to ``bridge_read_data`` at sign-off.
+     - high
+     - The register index is decoded into a one-hot select in one clock and the mux runs in the next, so a register access completes in the second ``clk`` cycle.
+     - ``test=registers_tables``, ``test=reset_clk``; sign-off slack of run I
+     - all ten bench runs pass at af70030; the path is no longer among the failing groups of run I
+   * - L2
+     - The filter's coefficient register also feeds the bridge, and repair buffers that net toward the bridge, 900 um from the MAC lanes (-2.93 ns into ``u_pfb.real_by_high``).
+     - medium
+     - A second register at the macro pins holds the firmware read, and the lane register drives only the lanes.
+     - ``test=registers_tables`` (coefficient read-back); sign-off slack of run I
+     - passes at af70030
+   * - L3
+     - With centred FFT memories the corridor between the coefficient macro and FFT memory 1 is 61 um wide, and the filter's nets to the band and the north detour through it or round memory 1, by up to 2 mm.
+     - high
+     - The FFT memories sit four channels (160 um) east of the coefficient macro.
+     - global route of runs H and I (Second routed pass)
+     - setup at global route before repair -2.87 ns in run I against -6.76 ns in run H
+   * - L4
+     - A flipped row 2.18 um above the coefficient macro leaves the P-well between its N-well and the macro's under 1.8 um: 132 markers of NW.b1.
+     - medium
+     - Rows within 2.5 um of a macro are cut.
+     - ``drc`` in the sign-off run of run I
+     - see the sign-off record

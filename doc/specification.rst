@@ -653,7 +653,7 @@ Every later RTL change needs a reason from a report, a review finding or a faili
 Sign-off's ``utilisation_pct`` counts the whole core, and reads about two points lower.
 
 Macros are placed from the data flow, never turned by 90 degrees, with their pins toward the logic that uses them.
-The positions below are those of run F, on a core of 1740.48 x 1160.46 um.
+The positions below are those of run I, on the frozen core of 1740.48 x 1160.46 um.
 
 .. list-table::
    :header-rows: 1
@@ -673,11 +673,11 @@ The positions below are those of run F, on a core of 1740.48 x 1160.46 um.
    * - FFT memory 1
      - 784 x 64
      - MX, pins north
-     - 488, 340
+     - 587, 340
    * - FFT memory 0
      - 784 x 64
      - R0, pins south
-     - 488, 775
+     - 587, 775
    * - detector state 64x64
      - 784 x 64
      - MX, pins north
@@ -695,8 +695,10 @@ The positions below are those of run F, on a core of 1740.48 x 1160.46 um.
      - R0, pins south
      - 1165, 1051 (north edge, east of the MAC table)
 
-The band between the FFT memories is 784.5 x 370.3 um, and the FFT logic fills it to 49.4% in run F.
-Macros keep 40 um channels, which carry soft placement blockages.
+The FFT memories sit 160 um (four channels) east of the coefficient macro.
+The filter's traffic to the FFT band and the north of the block passes through that corridor, and with centred memories it was 61 um wide, so routed nets of the MAC lanes detoured by up to 2 mm (runs H and I, Second routed pass).
+The band between the FFT memories is 784.5 x 370.3 um.
+Macros keep 40 um channels, which carry soft placement blockages, and rows are cut within 2.5 um above and below each macro, because a flipped row closer than that to an SRAM's top edge breaks NW.b1.
 The sample pins sit on the west edge below the keep-out, the time-base pins on the north edge east of the tracker macros, the slot pins on the east edge, and AHB, ``hclk`` and the scan ports on the south edge between the filter history and the detector state.
 
 The supply grid has Metal1 rails under every row and vertical TopMetal1 straps (2.2 um wide, 75.6 um pitch) that are the block's supply pins, with no ring.

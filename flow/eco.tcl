@@ -130,10 +130,12 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 
   # Each antenna repair reruns the router's first passes, so at most three
-  # rounds are taken.
+  # rounds are taken, with a 20% ratio margin so that a net just under the
+  # limit is not left for another round (run H took rounds of 8 and 1 nets,
+  # nine minutes each).
   set round 0
   while {[check_antennas] > 0 && $round < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     detailed_route -output_drc $drc_report -verbose 1
     incr round
   }
@@ -150,6 +152,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     error "eco: detailed route left $violations violations, see $drc_report"
   }
   check_placement -verbose
+  write_db $build_dir/5_2_eco.odb
   puts "eco: pass $pass of $passes routed"
 }
 

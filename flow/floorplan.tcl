@@ -123,9 +123,12 @@ set x(u_det.u_history) [expr {$core_width - $width(u_det.u_history)}]
 set y(u_det.u_history) [expr {$height(u_det.u_state) + $detector_band}]
 set orient(u_det.u_history) R0
 
-# FFT: both memories centred, facing each other across the FFT logic.
+# FFT: both memories facing each other across the FFT logic. The filter's
+# traffic to the band and the north passes between the coefficient macro and
+# memory 1, so that corridor is four channels wide. Centred memories left it
+# at 61 um, where routed nets of the MAC lanes detoured by up to 2 mm.
 set fft_band 370.0
-set fft_x [expr {($core_width - $width(u_fft.u_mem0)) / 2}]
+set fft_x [expr {$x(u_pfb.u_coef) + $width(u_pfb.u_coef) + 4 * $macro_channel}]
 set x(u_fft.u_mem1) $fft_x
 set y(u_fft.u_mem1) [expr {$core_height / 2 - $fft_band / 2 - $height(u_fft.u_mem1)}]
 set orient(u_fft.u_mem1) MX
