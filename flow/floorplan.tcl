@@ -175,7 +175,7 @@ foreach {unit master_name} $macro_table {
 # Rows within 2.5 um of a macro are cut too, because a flipped row that close
 # above an SRAM leaves the P-well between the two N-wells under the 1.8 um of
 # NW.b1 (seen 2.18 um above the coefficient macro).
-cut_rows -halo_width_x 0 -halo_width_y 2.5
+cut_rows -halo_width_x 2.4 -halo_width_y 2.5
 set keepout_row_x [expr {[dbu $core_x0] + int(ceil(($keepout_x1 - $core_x0) / $site_width - 1e-6)) * [dbu $site_width]}]
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -21,6 +21,18 @@ foreach port {scan_en scan_mode} {
   [$buffer findITerm X] connect $buffered
 }
 
+# Timing repair removed the buffers of scan_in[2] to scan_in[6] in run I,
+# and sign-off wants a buffer at every switching port, so every port buffer
+# is kept.
+foreach bterm [$block getBTerms] {
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -density $place_density -timing_driven
 

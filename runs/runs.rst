@@ -78,7 +78,6 @@ Hold, overflow and DRC count are given once a run reaches the stage that measure
      - not run
      - 640,695
      - Placement closure
-
    * - G
      - 5306916, flow d4598ea
      - routed, filled, GDS
@@ -90,5 +89,26 @@ Hold, overflow and DRC count are given once a run reaches the stage that measure
      - 1,172,715 (cells and macros)
      - First routed run
 
-The records are First placed runs (runs A to E), Placement closure (run F), First routed run (run G) and Setup at global route (why run G lost setup at global route).
-The sign-off runs on run G are recorded in First full sign-off run.
+   * - H
+     - af70030, flow 8aa1f84 (FFT memories centred)
+     - routed, one repair pass
+     - -4.144 (extracted)
+     - -114.5
+     - 0.074 slow, 0.043 fast
+     - 0 (routed again from scratch)
+     - 0 (router), 0 antenna
+     - 1,192,281 (cells and macros)
+     - Second routed pass
+   * - I
+     - af70030, flow 4df11cf
+     - routed, two repair passes, filled, GDS, views
+     - -0.858 (extracted)
+     - -32.9
+     - 0.188 slow, 0.053 fast
+     - 0
+     - 0 (router), 0 antenna
+     - 1,192,270 (cells and macros)
+     - Second routed pass
+
+The records are First placed runs (runs A to E), Placement closure (run F), First routed run (run G), Setup at global route (why run G lost setup at global route) and Second routed pass (runs H and I).
+The sign-off runs on run G are recorded in First full sign-off run, and the one on run I in Second full sign-off run.
