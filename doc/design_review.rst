@@ -71,8 +71,8 @@ First review
      - SRAM inputs driven straight from a register miss hold by 0.23 to 0.70 ns.
      - medium
      - Delay cells at the macro pin edges, inserted by hold repair after the clock tree.
-     - Hold slack at the slow and fast corners in the first routed sign-off run (not made yet)
-     - open: after routing, hold misses by 0.137 ns slow and 0.061 ns fast at the detector state SRAM and FFT memory 0 data inputs; 299 delay cells and 228 buffers drive SRAM pins (first routed run)
+     - Hold slack at the slow and fast corners in the sign-off runs, and the SRAM input report of the flow's final stage
+     - met in run I after the repair that follows routing: hold +0.188 ns slow and +0.053 ns fast, every SRAM input at least 0.059 ns at fast, 320 delay cells among the drivers of SRAM pins (Second full sign-off run); run G had missed by 0.137 ns and 0.061 ns
    * - R10
      - A read-modify-write sweep of 256 entries needs 1.45 frames.
      - medium
@@ -169,13 +169,13 @@ They change the RTL or the floorplan, so they are listed with the same columns.
      - high
      - The register index is decoded into a one-hot select in one clock and the mux runs in the next, so a register access completes in the second ``clk`` cycle.
      - ``test=registers_tables``, ``test=reset_clk``; sign-off slack of run I
-     - all ten bench runs pass at af70030; the path is no longer among the failing groups of run I
+     - all ten bench runs pass at af70030; no register read path fails in run I
    * - L2
      - The filter's coefficient register also feeds the bridge, and repair buffers that net toward the bridge, 900 um from the MAC lanes (-2.93 ns into ``u_pfb.real_by_high``).
      - medium
      - A second register at the macro pins holds the firmware read, and the lane register drives only the lanes.
      - ``test=registers_tables`` (coefficient read-back); sign-off slack of run I
-     - passes at af70030
+     - passes at af70030; the coefficient paths into the lanes miss by up to 0.36 ns in run I (through repair's buffer chains), against 2.93 ns in run G
    * - L3
      - With centred FFT memories the corridor between the coefficient macro and FFT memory 1 is 61 um wide, and the filter's nets to the band and the north detour through it or round memory 1, by up to 2 mm.
      - high
@@ -187,4 +187,4 @@ They change the RTL or the floorplan, so they are listed with the same columns.
      - medium
      - Rows within 2.5 um of a macro are cut.
      - ``drc`` in the sign-off run of run I
-     - see the sign-off record
+     - no NW.b1 marker above the coefficient macro; the zero horizontal halo of run I left 371 markers at the SRAMs' side edges, fixed in the floorplan but not yet routed (Second full sign-off run)
