@@ -111,3 +111,20 @@ The worst groups left are the FFT's twiddle products (``u_fft.scale_real`` to ``
 The SRAM reads lose about 0.6 ns to skew: the drained-point registers sit behind a clock gate and are clocked 0.6 ns before FFT memory 1, whose clock pin hangs on a leaf of the register tree.
 
 Not done in this pass: useful skew on the gated capture clocks of the SRAM reads, and a repair that buffers nets by their routed length.
+
+Trial: removing the rebuffer chains
+-----------------------------------
+
+After the sign-off runs we tried, on a scratch copy of run I's repaired database and with a scratch copy of ``flow/eco.tcl`` (not committed), to remove all 1,146 ``rebuffer`` cells before one repair pass.
+The repair's estimate improved from -0.858 ns to -0.647 ns and the TNS from -32.9 ns to -9.4 ns, with ``drain_point`` now the worst endpoint.
+The detailed route of the 761 changed nets did not converge: it stood at 57 to 61 violations from its fifth to its 46th iteration, mostly shorts on Metal5 over FFT memories 0 and 1, and we stopped it after 26 minutes.
+
+.. code-block:: text
+
+   trial: removing 1146 rebuffer cells
+   eco: -1144 cells added, 19 resized or moved, 761 nets to route again
+   [INFO DRT-0199]   Number of violations = 61.
+   [INFO DRT-0195] Start 46th stubborn tiles iteration.
+
+Removing the chains belongs in the tree and global-route stages, as the placement stage already does, where the router is not yet involved.
+This trial has no routed result and nothing of it is in the flow.
