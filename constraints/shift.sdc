@@ -23,16 +23,28 @@ set_load 0.010 [get_ports *]
 
 # CLOCK DOMAIN CROSSINGS
 # In shift the tester drives both clocks at 20 MHz from one source with
-# aligned edges, so setup between them is timed as synchronous, with no
-# bound of its own. No chain crosses clocks. The reset ports drive the flip-flop
-# resets of both domains in scan_mode, and a 7.1 ns crossing bound would
-# leave no room for their 10 ns input budget.
+# aligned edges, so paths between them are timed as synchronous, for setup
+# and hold, with no bound of their own. No chain crosses clocks. The reset
+# ports drive the flip-flop resets of both domains in scan_mode, and a 7.1 ns
+# crossing bound would leave no room for their 10 ns input budget.
 
-# Paths between the clocks keep no hold relation, as in func: every flip-flop
-# captures its scan input in shift, and no chain crosses the clocks.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-# Same reason, the other way.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Hold is waived only at the functional D pins of the flip-flops that take
+# data from the other clock. scan_en holds SCE at 1 in shift, so these
+# flip-flops capture SCD and never sample D. Their scan inputs and the
+# removal checks from the reset ports stay timed.
+
+# clk to hclk: read data from bridge_read_data, D not sampled in shift
+set_false_path -hold -from [get_clocks clk] -to [get_pins {ahb_hrdata*/D}]
+# clk to hclk: first stages of the ready, acknowledge and reset synchronizers, D not sampled in shift
+set_false_path -hold -from [get_clocks clk] -to [get_pins {u_bridge.u_ready_sync.stage[0][0]$_DFF_P_/D u_bridge.u_acknowledge_sync.stage[0][0]$_DFF_P_/D u_bridge.u_reset_sync.stage[0][0]$_DFF_P_/D}]
+
+# Synthesis names most of the bridge's clk copy of the held request
+# (copy_address, copy_write_data, copy_write) after the nets that it drives:
+# table_index, u_pfb.unused_bits, table_write_data and table_write.
+# hclk to clk: clk copy of the held address, write data and write flag, D not sampled in shift
+set_false_path -hold -from [get_clocks hclk] -to [get_pins {table_write_data*/D table_index*/D table_write$_DFF_P_/D u_bridge.copy_address*/D u_pfb.unused_bits$_DFF_P_/D}]
+# hclk to clk: first stages of the request and hclk reset synchronizers, D not sampled in shift
+set_false_path -hold -from [get_clocks hclk] -to [get_pins {u_bridge.u_request_sync.stage[0]$_DFF_P_/D u_seq.u_sync_hreset.stage[0][0]$_DFF_P_/D}]
 
 # PORTS ON CLK
 # The tester drives rst_n on the clk edge in shift, so it is timed like a data input.
