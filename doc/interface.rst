@@ -262,6 +262,30 @@ Registers in the ``clk`` domain insert wait states until the access is done, and
 "Kept" means that the contents survive both resets and are unknown at power-up.
 A ``MAC_LO`` or ``MAC_HI`` write changes only its half of the macro word, using the macro's bit mask.
 
+A ``clk``-domain access cannot end before both bridge toggles have crossed, so it always has a least number of wait states.
+The request toggle flips at the end of the first wait state and passes four ``clk`` flops.
+The ``clk`` half flips the acknowledge toggle at the Nth ``clk`` edge after the request toggle, and the acknowledge then passes two ``hclk`` flops and the slave's ready register.
+With the clocks in any phase, the least count is therefore ``3 + ceil((N - 1) * Tclk / Thclk)``.
+The table gives it for the specified periods (``Tclk`` = 7.102 ns, ``Thclk`` = 15.625 ns).
+A faster ``clk`` would lower the count, but never below 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Access
+     - N
+     - Least wait states
+   * - Register read or write (0x0100 to 0x0138), ``POWER`` write
+     - 7
+     - 6
+   * - ``COEF`` read or write, ``POWER`` read
+     - 9
+     - 7
+   * - ``MAC_LO``, ``MAC_HI`` or ``TIMING`` read or write
+     - 10
+     - 8
+
 Ordering
 --------
 

@@ -54,14 +54,47 @@ Sign-off function checks
 ------------------------
 
 ``make signoff-function`` runs sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks, and CI runs it at every landing.
-At commit 413f057 all five passed in 3 minutes 22 seconds on 8 cores.
-The mutants check drew 50 mutants and left three survivors, within its bars:
+At commit 413f057 all five passed in 3 minutes 22 seconds on 8 cores, and the mutants check left three survivors.
+One of them was the acknowledge synchronizer of ``mcr_bridge`` shortened to one stage.
+The bridge then answers every ``clk``-domain access one ``hclk`` cycle early, and no run noticed, because the testbench bounded the waits from above only.
+
+Every access of every run that ends with OKAY is now also held to its least number of wait states (Meuse-MCR interface, Registers).
+The testbench computes that count from the address, the direction and the clock periods of the run, and a shorter wait fails the run with a message such as ``AHB read 0x0108 answered after 5 wait states, least 6``.
+Each run prints the shortest wait of each access type next to the longest.
+Over the ten runs on the unchanged RTL, the shortest wait of each access type equals its stated count (6 for registers and ``POWER`` writes, 7 for ``COEF`` and ``POWER`` reads, 8 for ``MAC_LO``, ``MAC_HI`` and ``TIMING``).
+
+We built the testbench as ``tb/bench.mk`` does on a copy of the RTL whose acknowledge synchronizer has one stage (the patch is ``tests/cases/ack_sync_one_stage.diff``), outside the repository.
+All ten runs ended with ``BENCH FAIL``, and every failed check that they printed was the new one, for example ``AHB write 0x204c answered after 7 wait states, least 8``.
+
+We then ran ``signoff run signoff/meuse_mcr.toml --only lock,design,bench,coverage,mutants -j 4`` on the working tree on top of commit 5a1332d.
+All five checks passed in 3 minutes 28 seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Result
+   * - ``lock``
+     - 2 of 2 items
+   * - ``design``
+     - 14 of 14 items
+   * - ``bench``
+     - every run ends with ``BENCH PASS``, frame 352 clocks, detect latency 8, end-to-end latency 380
+   * - ``coverage``
+     - lines 99.7 % (1114 of 1117), branches 98.4 % (368 of 374)
+   * - ``mutants``
+     - 29 of 30 caught over all modules, 19 of 20 in control logic
+
+The draw took the shortened synchronizer again (mutant 9, bit 0 of the constant in ``stage[STAGES-1]`` inverted), and ``test=reset_ahb`` caught it with the new check.
+One mutant (``u_fft.memory0_read`` stuck at 1 at the macro's ``A_REN`` pin) was set aside without proof, as a change of a RAM's pins only, and redrawn.
+The draw can change between runs, so another run may take other mutants.
+Two survivors remain, within the bars:
 
 * ``u_steer.frame_time`` without its reset: the register is loaded in every drained frame before any start record reads it, so no port shows the change
-* the acknowledge synchronizer in ``mcr_bridge`` shortened to one stage: the bridge then answers one ``hclk`` cycle earlier, which the bounded waits accept, and only metastability would show it
 * ``u_fft.point_active`` stuck at 1: the valid flags of the multiplier pipeline then stay high and its registers load in every clock, but the memory writes follow the frame schedule, so no port shows the change
 
-No test has been written for these three, and the reasons above are our reading of the RTL, not a proof.
+No test has been written for these two, and the reasons above are our reading of the RTL, not a proof.
 
 Case files
 ----------

@@ -7,6 +7,8 @@
   int     bridge_accesses = 0;        // clk-domain accesses completed since the last reset release
   int     max_waits [string];
   int     max_bounds [string];
+  int     min_waits [string];
+  int     min_leasts [string];
 
   // Single transfer with an address phase and a data phase.  It starts at the next falling
   // hclk edge and returns at the falling edge before the rising edge that ends its data phase.
@@ -14,6 +16,7 @@
                             input logic [2:0] size, input int bound, input string kind,
                             output logic [31:0] rdata, output ahb_status_t status);
     int waits;
+    int least;
     int hard_limit;
 
     hard_limit = (bound < 100) ? 1000 : 10 * bound;
@@ -79,6 +82,17 @@
                                       write ? "write" : "read", addr, waits, bound));
       check(!(status == AHB_OKAY && !write && $isunknown(rdata)),
             $sformatf("AHB read 0x%04h returned unknown data", addr));
+    end
+
+    // least wait of every completed access
+    if (status == AHB_OKAY) begin
+      least = least_waits(write, addr);
+      if (!min_waits.exists(kind) || waits < min_waits[kind]) begin
+        min_waits[kind] = waits;
+        min_leasts[kind] = least;
+      end
+      check(waits >= least, $sformatf("AHB %s 0x%04h answered after %0d wait states, least %0d",
+                                      write ? "write" : "read", addr, waits, least));
     end
   endtask
 
@@ -172,6 +186,26 @@
     return hclk_bound(engine_running ? 141 : 1);
   endfunction
 
+  // LEAST WAITS
+  // An access cannot end sooner than its toggles cross. The request toggle flips at the end of
+  // the first wait state, the clk half flips the acknowledge toggle at the given clk edge after
+  // it, and the acknowledge then takes two synchronizer flops and the ready register.
+  function automatic int least_waits(input bit write, input logic [15:0] addr);
+    string kind;
+    int edges;
+
+    kind = access_kind(addr);
+    if (kind == "hclk register")
+      return 0;
+    if (kind == "MAC" || kind == "timing")
+      edges = 10;
+    else if (kind == "coefficient" || (kind == "power" && !write))
+      edges = 9;
+    else
+      edges = 7;
+    return 3 + int'($ceil((edges - 1) * clk_period / hclk_period));
+  endfunction
+
   // ACCESS HELPERS
   task automatic ahb_write(input logic [15:0] addr, input logic [31:0] data);
     logic [31:0] unused;
@@ -209,4 +243,6 @@
   task automatic print_waits();
     foreach (max_waits[kind])
       $display("longest wait %-14s %4d hclk cycles (bound %0d)", kind, max_waits[kind], max_bounds[kind]);
+    foreach (min_waits[kind])
+      $display("shortest wait %-13s %4d hclk cycles (least %0d)", kind, min_waits[kind], min_leasts[kind]);
   endtask
