@@ -88,7 +88,7 @@ $(FLOW)/cts.stamp: FORCE
 $(FLOW)/4_cts.odb: $(FLOW)/3_place.odb $(FLOW)/cts.stamp
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW)/4_1_cts.log
 	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(FLOW)/4_cts.log
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  CLOCK_ODB=$(FLOW)/4_cts.odb CLOCK_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl > $(FLOW)/4_cts_clock_$$corner.log 2>&1; \
 	done
 
@@ -125,7 +125,7 @@ $(FLOW)/finish.stamp: FORCE
 
 $(FLOW)/6_final.odb: $(FLOW)/5_2_eco.odb $(FLOW)/finish.stamp
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW)/6_final.log
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  CLOCK_ODB=$(FLOW)/6_final.odb CLOCK_SPEF=$(FLOW)/6_final_$$corner.spef CLOCK_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl > $(FLOW)/6_final_clock_$$corner.log 2>&1; \
 	done
 	klayout -zz -r scripts/layout_image.py -rd def_file=$(FLOW)/6_final.def -rd png=$(FLOW)/6_final.png -rd lefs="$(LEFS)" > $(FLOW)/6_final_image.log 2>&1
@@ -147,19 +147,56 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.odb $(FLOW)/gds.stamp
 gds: $(FLOW)/6_final.gds
 
 # HAND-OFF VIEWS
-# Each Liberty corner is written in a session of its own.
+# Every view is written to $(FLOW)/views under a fixed name. Each Liberty
+# corner and each mode's SDC comes from a session of its own. The LEF check
+# must pass on the abstract and must find every fault of the bad case.
+VIEWS := $(FLOW)/views
+VIEW_FILES := meuse_mcr.gds meuse_mcr.lef meuse_mcr_slow.lib meuse_mcr_fast.lib meuse_mcr.v \
+  meuse_mcr_slow.spef meuse_mcr_fast.spef meuse_mcr_func.sdc meuse_mcr_shift.sdc
+LEF_CHECKS := outline keepout chip_layer pin_layer pin_edge supply cover
+VIEW_INPUTS := flow/setup.tcl flow/corners.tcl flow/abstract.tcl flow/views.tcl flow/views_sdc.tcl \
+  scripts/check_lef.py scripts/compare_views.py constraints/func.sdc constraints/shift.sdc \
+  tests/cases/abstract_bad.lef tests/cases/abstract_bad_outline.txt
+
 $(FLOW)/views.stamp: FORCE
-	$(call stamp,flow/views.tcl)
+	$(call stamp,$(VIEW_INPUTS))
 
-$(FLOW)/meuse_mcr.lef: $(FLOW)/6_final.odb $(FLOW)/views.stamp
-	VIEWS_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/views_slow.log
-	VIEWS_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/views_fast.log
+$(VIEWS)/SHA256SUMS: $(FLOW)/6_final.odb $(FLOW)/6_final.gds $(FLOW)/views.stamp
+	mkdir -p $(VIEWS)
+	rm -f $(addprefix $(VIEWS)/,$(VIEW_FILES) SHA256SUMS)
+	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(FLOW)/views_abstract.log
+	python3 scripts/check_lef.py $(VIEWS)/meuse_mcr.lef $(FLOW)/abstract_outline.txt | tee $(FLOW)/check_lef.log
+	status=0; python3 scripts/check_lef.py tests/cases/abstract_bad.lef tests/cases/abstract_bad_outline.txt > $(FLOW)/check_lef_bad.log || status=$$?; \
+	  cat $(FLOW)/check_lef_bad.log; \
+	  test $$status -eq 1 || { echo "views: the LEF check gave status $$status on the bad case, expected 1"; exit 1; }
+	for check in $(LEF_CHECKS); do \
+	  grep -q "^FAIL $$check:" $(FLOW)/check_lef_bad.log || { echo "views: the LEF check missed the bad case's $$check fault"; exit 1; }; \
+	done
+	cp $(FLOW)/6_final.gds $(VIEWS)/meuse_mcr.gds
+	for corner in slow fast; do \
+	  cp $(FLOW)/6_final_$$corner.spef $(VIEWS)/meuse_mcr_$$corner.spef; \
+	  VIEWS_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/views_$$corner.log; \
+	done
+	for mode in func shift; do \
+	  VIEWS_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(FLOW)/views_sdc_$$mode.log; \
+	  if grep -E '^\[(WARNING|ERROR)' $(FLOW)/views_sdc_$$mode.log; then \
+	    echo "views: the netlist, SPEF or SDC view of $$mode gave warnings"; exit 1; \
+	  fi; \
+	done
+	python3 scripts/compare_views.py $(foreach corner,slow fast,$(VIEWS)/meuse_mcr_$(corner).lib $(FLOW)/views_arcs_$(corner).txt) | tee $(FLOW)/views_timing.txt
+	cd $(VIEWS) && for view in $(VIEW_FILES); do \
+	  test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
+	done
+	if grep -n -E '^[[:space:]]*(source|proc)[[:space:]]' $(VIEWS)/*.sdc; then \
+	  echo "views: an SDC view sources a file or defines a procedure"; exit 1; \
+	fi
+	cd $(VIEWS) && sha256sum $(VIEW_FILES) > SHA256SUMS
 
-views: $(FLOW)/meuse_mcr.lef $(FLOW)/6_final.gds
+views: $(VIEWS)/SHA256SUMS
 
 CLOCK_ODB ?= $(FLOW)/4_cts.odb
 clock-report:
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl 2>&1 | grep -A20 '^clock '; \
 	done
 
