@@ -156,7 +156,7 @@ VIEW_FILES := meuse_mcr.gds meuse_mcr.lef meuse_mcr_slow.lib meuse_mcr_fast.lib 
 LEF_CHECKS := outline keepout chip_layer pin_layer pin_edge supply cover
 VIEW_INPUTS := flow/setup.tcl flow/corners.tcl flow/abstract.tcl flow/views.tcl flow/views_sdc.tcl \
   scripts/check_lef.py scripts/compare_views.py constraints/func.sdc constraints/shift.sdc \
-  tests/cases/abstract_bad.lef tests/cases/abstract_bad_outline.txt
+  tests/cases/abstract_bad.lef tests/cases/abstract_bad_outline.txt scripts/pin_map.py tests/cases/pin_off_edge.lef
 
 $(FLOW)/views.stamp: FORCE
 	$(call stamp,$(VIEW_INPUTS))
@@ -189,6 +189,11 @@ $(VIEWS)/SHA256SUMS: $(FLOW)/6_final.odb $(FLOW)/6_final.gds $(FLOW)/views.stamp
 	done
 	if grep -n -E '^[[:space:]]*(source|proc)[[:space:]]' $(VIEWS)/*.sdc; then \
 	  echo "views: an SDC view sources a file or defines a procedure"; exit 1; \
+	fi
+	python3 scripts/pin_map.py $(VIEWS)/meuse_mcr.lef > $(FLOW)/pin_map.rst
+	python3 scripts/pin_map.py --supply $(VIEWS)/meuse_mcr.lef > $(FLOW)/supply_map.rst
+	if python3 scripts/pin_map.py tests/cases/pin_off_edge.lef > /dev/null; then \
+	  echo "views: the pin map accepted a pin that touches no edge"; exit 1; \
 	fi
 	cd $(VIEWS) && sha256sum $(VIEW_FILES) > SHA256SUMS
 
