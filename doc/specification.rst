@@ -616,10 +616,11 @@ Register groups with a load enable are clocked through ``mcr_clock_gate`` (67 ga
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle, so the core is W = 1.5 H.
-The receive synthesizer's PLL takes the northwest corner, so a square keep-out of side H/4 holds no cells, macros, wires, supply straps or pins of the block.
-Starting utilization counts the standard cells and the 442,602 um2 of the eight macros over the core less the keep-out, which is ``1.4375 H^2``.
-The flow solved this for H from the synthesized cell area until RTL freeze, and the die adds 10.08 um on each side and 11.34 um at the top and bottom for rows and pins.
+The block's outline is its die, a 3:2 rectangle.
+The receive synthesizer's PLL takes the northwest corner, so a square keep-out of at least a quarter of the die height on a side holds no cells, macros, wires, supply straps or pins of the block.
+Starting utilization counts the standard cells and the 442,602 um2 of the eight macros over the core less the keep-out.
+The core was sized as W = 1.5 H with a keep-out of H/4, and the flow solved this for H from the synthesized cell area until RTL freeze.
+The die adds the margins that rows and pins need and makes the outline exactly 3:2: 10.08 um (21 sites) on each side, 7.56 um (two rows) at the bottom, because the core starts on the row grid, and 5.74 um at the top.
 
 RTL freeze
 ~~~~~~~~~~
@@ -642,12 +643,19 @@ The outline is fixed from then on, and the floorplan script states it.
      - 2,019,757
    * - Die
      - 1760.64
-     - 1183.14
-     - 2,083,084
-   * - Keep-out (northwest)
-     - 290.12
-     - 290.12
-     - 84,167
+     - 1173.76
+     - 2,066,569
+   * - Keep-out (northwest, from the die corner)
+     - 300.20
+     - 295.86
+     - 88,817
+
+The die is 1.5000 times as wide as it is high, and its area stays within the 2,083,084 um2 fixed at RTL freeze, when the die was 1760.64 x 1183.14 um (1.488 to 1).
+The keep-out is the core's H/4 (290.12 um) plus the die margins, so it is at least 293.44 um, a quarter of the die height, on each side.
+The target check holds the die's aspect ratio to 1.5 within 0.001 and the keep-out to a quarter of the die height.
+
+The planned size is about 31,000 cells, and the frozen RTL's 30,280 cells without buffers meet it.
+Sign-off's size check allows up to 62,000 cells, twice the plan, because synthesis settings alone move the count by half.
 
 Every later RTL change needs a reason from a report, a review finding or a failing test, and is listed here.
 Sign-off's ``utilisation_pct`` counts the whole core, and reads about two points lower.

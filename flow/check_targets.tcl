@@ -37,10 +37,11 @@ source $flow_dir/utilization.tcl
 # OUTLINE
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set ratio [expr {double([$core dx]) / [$core dy]}]
-if {abs($ratio - $aspect_ratio) > 0.01} {
-  fail [format "core aspect ratio %.3f, target %.3f" $ratio $aspect_ratio]
+set ratio [expr {double([$die dx]) / [$die dy]}]
+if {abs($ratio - $aspect_ratio) > 0.001} {
+  fail [format "die aspect ratio %.4f, target %.4f" $ratio $aspect_ratio]
 }
+puts [format "outline: die %.2f x %.2f um, aspect ratio %.4f" [expr {double([$die dx]) / [$block getDbUnitsPerMicron]}] [expr {double([$die dy]) / [$block getDbUnitsPerMicron]}] $ratio]
 
 # KEEP-OUT
 # The square is rebuilt from the core and the settings, then every kind of
@@ -53,6 +54,11 @@ set keepout_y0 [expr {[$core yMax] - $side}]
 set keepout_x1 [expr {[$core xMin] + $side}]
 set keepout_y1 [$die yMax]
 set keepout [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+set quarter [expr {[$die dy] / 4.0}]
+if {$keepout_x1 - $keepout_x0 < $quarter || $keepout_y1 - $keepout_y0 < $quarter} {
+  fail [format "keep-out %.2f x %.2f um from the die corner, under a quarter of the die height (%.2f um)" \
+    [expr {double($keepout_x1 - $keepout_x0) / $dbu}] [expr {double($keepout_y1 - $keepout_y0) / $dbu}] [expr {$quarter / $dbu}]]
+}
 set inside 0
 foreach inst [$block getInsts] {
   if {[overlaps [$inst getBBox] {*}$keepout]} {
@@ -114,7 +120,8 @@ foreach layer [[ord::get_db_tech] getLayers] {
     fail "no routing blockage on [$layer getName] over the keep-out"
   }
 }
-puts [format "keep-out: %.2f um square, %d objects inside" [expr {double($side) / $dbu}] $inside]
+puts [format "keep-out: %.2f x %.2f um from the die corner, %d objects inside" \
+  [expr {double($keepout_x1 - $keepout_x0) / $dbu}] [expr {double($keepout_y1 - $keepout_y0) / $dbu}] $inside]
 
 # PIN SIDES
 set sides {

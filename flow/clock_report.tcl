@@ -21,14 +21,16 @@ proc late_arrival {pin} {
 
 set report_file [file rootname [file tail $odb]]_clock_$corner.txt
 set report [open $build_dir/reports/$report_file w]
-puts $report [format "%-6s %-6s %7s %9s %9s %9s %9s" clock corner sinks min_ns mean_ns max_ns skew_ns]
+puts $report [format "%-6s %-6s %7s %9s %9s %9s %9s %9s" clock corner sinks min_ns mean_ns max_ns skew_ns slew_ps]
 foreach clock {clk hclk} {
   set arrivals {}
+  set slews {}
   foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
     if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
       continue
     }
     lappend arrivals [late_arrival $pin]
+    lappend slews [get_property $pin slew_max_rise]
   }
   if {[llength $arrivals] == 0} {
     error "clock report: no register on $clock"
@@ -37,19 +39,27 @@ foreach clock {clk hclk} {
   set high [tcl::mathfunc::max {*}$arrivals]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set mean_of($clock) $mean
-  puts $report [format "%-6s %-6s %7d %9.3f %9.3f %9.3f %9.3f" $clock $corner [llength $arrivals] $low $mean $high [expr {$high - $low}]]
+  puts $report [format "%-6s %-6s %7d %9.3f %9.3f %9.3f %9.3f %9.1f" $clock $corner [llength $arrivals] $low $mean $high [expr {$high - $low}] [expr {1000.0 * [tcl::mathfunc::max {*}$slews]}]]
 }
 
-# Every macro is on clk.
+# Every macro is on clk. The clock plan wants each SRAM clock pin no later
+# than the earliest register that captures its read data.
 puts $report ""
-puts $report [format "%-50s %9s %13s" macro_clock_pin late_ns from_mean_ns]
+puts $report [format "%-50s %9s %13s %11s" macro_clock_pin late_ns from_mean_ns capture_ns]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set name [$inst getName]/A_CLK
   set time [late_arrival [get_pins $name]]
-  puts $report [format "%-50s %9.3f %13.3f" $name $time [expr {$time - $mean_of(clk)}]]
+  set captures {}
+  foreach pin [capture_clock_pins $inst] {
+    lappend captures [late_arrival [get_pins $pin]]
+  }
+  if {[llength $captures] == 0} {
+    error "clock report: no register captures the read data of [$inst getName]"
+  }
+  puts $report [format "%-50s %9.3f %13.3f %11.3f" $name $time [expr {$time - $mean_of(clk)}] [tcl::mathfunc::min {*}$captures]]
 }
 close $report
 puts [read [open $build_dir/reports/$report_file]]

@@ -82,3 +82,96 @@ proc report_macro_hold {file} {
   }
   close $report
 }
+
+# Setup repair strings rebuffer cells in series on side paths, up to 25 in
+# one run I path, and these chains then slow the paths they were meant to
+# isolate. The tree stage removes them before its last round, which only
+# sizes, swaps and clones. With "chains", the first rebuffer of each chain
+# stays.
+proc remove_rebuffers {{scope all}} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    if {$scope eq "chains"} {
+      set input_net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+      set driven_by_rebuffer 0
+      foreach iterm [$input_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+          set driven_by_rebuffer 1
+        }
+      }
+      if {!$driven_by_rebuffer} {
+        continue
+      }
+    }
+    lappend names [$inst getName]
+  }
+  puts "rebuffer cells removed ($scope): [llength $names]"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
+
+# Clock pins of the registers that capture a macro's read data, found by
+# walking forward from its A_DOUT pins through combinational cells.
+proc capture_clock_pins {inst} {
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  set clock_pins [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[string match sg13g2_*df* [$master getName]]} {
+        dict set clock_pins [$load getName]/CLK 1
+        continue
+      }
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $clock_pins]
+}
+
+# Port buffers are kept from setup repair by dont_touch (scan_in[2] to [6]
+# lost theirs in run I), but hold repair stops with RSZ-3009 on a port whose
+# only load is a dont_touch buffer. It is lifted around each hold repair,
+# which inserts but never removes buffers.
+proc repair_hold {margin} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend kept $inst
+      $inst setDoNotTouch 0
+    }
+  }
+  repair_timing -hold -hold_margin $margin
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  puts "hold repair: dont_touch lifted from [llength $kept] cells and set again"
+}

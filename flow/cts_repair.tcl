@@ -13,17 +13,133 @@ set reports $build_dir/reports
 file mkdir $reports
 report_stage_timing $reports/4_cts_before_repair.txt
 
+# MACRO CLOCK ARRIVAL
+# The specification's clock plan has every SRAM clock pin arrive no later
+# than the earliest register that captures its read data. Gated capture
+# groups sit few buffers below their gate, so they arrive up to 0.6 ns
+# before a register-tree leaf (run I, FFT memory 1 into drain_point). A
+# macro that arrives late is moved up the register tree, one buffer at a
+# time, to a net that still has room below the fanout limit. Its inputs come
+# from registers and had over 5 ns to spare, and its hold only gains.
+proc capture_arrival {inst} {
+  set arrivals {}
+  foreach pin [capture_clock_pins $inst] {
+    lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
+  }
+  return [expr {[llength $arrivals] > 0 ? [tcl::mathfunc::min {*}$arrivals] : ""}]
+}
+
+# A move is undone where the slow-corner slew on the new net's sinks would
+# pass 200 ps, because the coefficient macro's pin on a net one level up left
+# a register beside it at 259 ps at the typical corner (377 ps at slow), over
+# the 150 ps limit, which sign-off judges at the typical corner. Clock slews
+# at slow run about 1.45 times those at typical.
+set move_slew_limit 0.200
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro [$inst getName]
+  set clock_iterm [$inst findITerm A_CLK]
+  set target [capture_arrival $inst]
+  set arrival [get_property [get_pins $macro/A_CLK] arrival_max_rise]
+  set start $arrival
+  set moves 0
+  while {$target ne "" && $arrival > $target} {
+    set driver ""
+    foreach iterm [[$clock_iterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set parent [[$driver findITerm A] getNet]
+    set loads 0
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= 8} {
+      break
+    }
+    set previous [$clock_iterm getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $parent
+    estimate_parasitics -placement
+    set slew 0.0
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isInputSignal]} {
+        set slew [expr {max($slew, [get_property [get_pins [$iterm getName]] slew_max_rise])}]
+      }
+    }
+    if {$slew > $move_slew_limit} {
+      $clock_iterm disconnect
+      $clock_iterm connect $previous
+      estimate_parasitics -placement
+      puts [format "macro clock: %s stays, %s would reach %.0f ps of slew" $macro [$parent getName] [expr {1000.0 * $slew}]]
+      break
+    }
+    set arrival [get_property [get_pins $macro/A_CLK] arrival_max_rise]
+    incr moves
+  }
+  puts [format "macro clock: %s from %.3f to %.3f ns in %d moves, earliest capture %s ns" $macro $start $arrival $moves $target]
+}
+
+# CLOCK PIN SLEW
+# A register that the tree builder hangs on an inner net, among the buffers
+# of the next level, sees that net's slew (175 ps at the typical corner on
+# rx_data_q[0] in run J). The registers of such a net get a buffer of their
+# own, of the driver's master, where their slow-corner slew passes 200 ps.
+set shielded 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set registers {}
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal] && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers [get_pins [$iterm getName]]
+      set slew [expr {max($slew, [get_property [get_pins [$iterm getName]] slew_max_rise])}]
+    }
+  }
+  if {$driver eq "" || $slew <= $move_slew_limit || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell [[$driver getMaster] getName] -net [get_nets [$net getName]] -load_pins $registers \
+    -buffer_name clkshield_$shielded -net_name clkshield_net_$shielded
+  puts [format "clock slew: %d registers of %s at %.0f ps get their own buffer" [llength $registers] [$net getName] [expr {1000.0 * $slew}]]
+  incr shielded
+}
+detailed_placement
+estimate_parasitics -placement
+report_stage_timing $reports/4_cts_after_skew.txt
+
 # TIMING REPAIR
 # Setup is repaired at the slow corner and hold at the fast one. The hold
 # margin covers the spread between these estimates and sign-off's
-# extraction. The rebuffer cells of the first round are kept, because after
-# the tree they carry most of its gain, and the last round only sizes and
-# swaps to win back what the hold cells cost.
+# extraction.
 repair_timing -setup -setup_margin 0.05 -repair_tns 20
 detailed_placement
 estimate_parasitics -placement
+report_checks -path_delay max -fields {input_pins} -digits 3 > $reports/4_cts_setup_with_rebuffers.rpt
 
-repair_timing -hold -hold_margin 0.05
+# Removing every rebuffer cell here left -0.677 ns after the last round,
+# and removing only the cells behind the first of each chain -0.484 ns.
+remove_rebuffers chains
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 20 -skip_buffering
+detailed_placement
+estimate_parasitics -placement
+
+repair_hold 0.05
 detailed_placement
 estimate_parasitics -placement
 
@@ -31,14 +147,6 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 20 -skip_buffering
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-
-set rebuffers 0
-foreach inst [$block getInsts] {
-  if {[string match rebuffer* [$inst getName]]} {
-    incr rebuffers
-  }
-}
-puts "rebuffer cells kept: $rebuffers"
 
 write_db $build_dir/4_cts.odb
 

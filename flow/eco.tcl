@@ -64,9 +64,9 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   # buffers are therefore sized without wire load, and a routed fanout buffer
   # can still break the slew limit.
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
   report_stage_timing $reports/5_2_eco_repair_timing_$pass.txt
 
   # LEGALIZATION

@@ -21,8 +21,9 @@ source $flow_dir/scan_swap.tcl
 # OUTLINE
 # The outline was fixed at RTL freeze (RTL of commit af70030), where 53%
 # starting utilization of cells and macros over the core less the keep-out
-# gave a core of 307 rows by 3,626 sites. The die is 1760.64 x 1183.14 um.
-# The utilization that the current netlist gives is printed beside it.
+# gave a core of 307 rows by 3,626 sites. The die margins make the die
+# 1760.64 x 1173.76 um, exactly 3:2. The utilization that the current netlist
+# gives is printed beside it.
 set core_height [expr {307 * $row_height}]
 set core_width [expr {3626 * $site_width}]
 
@@ -44,18 +45,20 @@ puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, sta
   $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / $usable_area}]]
 
 set core_x0 $die_margin_x
-set core_y0 $die_margin_y
+set core_y0 $die_margin_bottom
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $die_margin_x}]
-set die_y1 [expr {$core_y1 + $die_margin_y}]
+set die_y1 [expr {$core_y1 + $die_margin_top}]
 initialize_floorplan -die_area "0 0 $die_x1 $die_y1" -core_area "$core_x0 $core_y0 $core_x1 $core_y1" -site CoreSite
 
 # TRACKS
 # Metal1 to Metal5 follow the cells' grid of 0.48 um across and 0.42 um up,
-# which the platform's tracks miss.
+# which the platform's tracks miss. The grid counts from the core's corner.
+set track_x_offset [expr {fmod($core_x0, 0.48)}]
+set track_y_offset [expr {fmod($core_y0, 0.42)}]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+  make_tracks $layer -x_offset $track_x_offset -x_pitch 0.48 -y_offset $track_y_offset -y_pitch 0.42
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0

@@ -27,10 +27,16 @@ report_stage_timing $reports/5_1_grt_before_repair.txt
 # GRT-0229. Only the changed nets are routed again, so that the other nets
 # keep the routes that the repairs were sized for. Where that leaves overflow
 # (after 530 setup buffers it did once), the block is routed again from
-# scratch.
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 20
-repair_timing -hold -hold_margin 0.03
+# scratch. Slew and capacitance keep a fifth in hand, because detailed routes
+# come out longer than global ones (run I lost 8 SRAM outputs to the 64 fF
+# limit and 12 pins to the slew limit that way).
+# Setup repair here only sizes, swaps and clones. Its rebuffering strung the
+# chains of run I's worst paths, and remove_buffers after global routing
+# crashes in the router's net removal (signal 11), inside an incremental
+# route too.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 20 -skip_buffering
+repair_hold 0.03
 global_route -start_incremental
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt} message]} {

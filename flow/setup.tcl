@@ -60,11 +60,12 @@ set clk_period_ps 7102
 
 # FLOORPLAN
 set target_utilization 0.53
-set aspect_ratio 1.5                ;# width over height
+set aspect_ratio 1.5                ;# die width over die height
 set keepout_fraction 0.25           ;# side of the northwest square over the core height
 set macro_channel 40.0
 set die_margin_x 10.08             ;# 21 sites
-set die_margin_y 11.34             ;# 3 rows
+set die_margin_bottom 7.56         ;# 2 rows, since the core starts on the row grid
+set die_margin_top 5.74            ;# makes the die exactly 3:2
 set site_width 0.48
 set row_height 3.78
 
@@ -115,11 +116,17 @@ proc load_stage {odb} {
 }
 
 # WIRE PARASITICS
-# The platform's layer values are scaled by corner as sign-off scales its
+# The platform's values are scaled by corner as sign-off scales its
 # extraction (max RC at slow, min RC at fast), and vias take sign-off's cut
 # resistances, which are ten times the platform's. A session with one corner
 # times the slow one.
+# The layer values, which only global-route estimates use, are fitted to the
+# extraction. On run I's netlist the global route read -1.692 ns (TNS -209)
+# where the extracted routed wires read -0.910 ns (TNS -37.7); with layer R
+# and C at 0.8 it read -1.085 ns (TNS -53.6), and with C at 0.7 it read
+# -0.802 ns, so 0.8 keeps a little pessimism.
 array set rc_scale {slow 1.11 typ 1.0 fast 0.89}
+array set layer_fit {resistance 0.8 capacitance 0.8}
 set via_resistance {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 proc read_wire_rc {{corners {}}} {
@@ -132,7 +139,8 @@ proc read_wire_rc {{corners {}}} {
     set scale $::rc_scale($corner)
     foreach line $lines {
       if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
-        set_layer_rc -layer $layer -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}] {*}$corner_option
+        set_layer_rc -layer $layer -resistance [expr {$resistance * $scale * $::layer_fit(resistance)}] \
+          -capacitance [expr {$capacitance * $scale * $::layer_fit(capacitance)}] {*}$corner_option
         incr rc_found
       } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
         set_wire_rc $kind -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}] {*}$corner_option

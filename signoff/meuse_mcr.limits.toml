@@ -81,3 +81,7 @@ max = 0
 figure = "e2e_latency_spread"
 value = "bench_max_e2e_latency - bench_min_e2e_latency"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 2083084
