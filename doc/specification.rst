@@ -583,6 +583,20 @@ The two clocks are asynchronous in ``func``, and every crossing between them kee
 In ``shift`` the tester drives both clocks at 20 MHz from one source with aligned edges, so paths between them are timed as synchronous.
 Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV derates, and hold also at the fast corner.
 
+Clock plan
+~~~~~~~~~~
+
+The tree builder gives ``clk`` one tree for the 68 clock gates and one for the registers, which it delays to match, and ``hclk`` a small tree of its own.
+Leaves drive at most 8 sinks, because the Liberty's fanout limit of 8 holds on clock nets too, and a leaf whose sinks lie more than 180 um from its buffer is split in two.
+Every clock pin of a register must see at most 150 ps of slew at the typical corner.
+
+Each clock gate is placed on the branch that it drives, because its drive strength is 1.
+The SRAM clock pins hang on the register tree, never behind a clock gate.
+A read is captured by registers at the macro's pin edge, and some of these are gated groups a few buffers below their gate, so the intended arrival of each SRAM clock pin is no later than the earliest register that captures its read data.
+The flow meets it by moving the pin up the register tree one buffer at a time, unless the slew on the new net would pass 200 ps at the slow corner.
+The inputs of a macro come from registers with over 5 ns to spare, and its input hold only gains when its clock comes earlier.
+The project's clock report (``flow/clock_report.tcl``) gives, for each clock and corner, the spread and mean of the register arrivals and the worst clock-pin slew, and for each SRAM its clock arrival against its earliest capture register.
+
 .. list-table::
    :header-rows: 1
 

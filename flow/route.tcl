@@ -8,13 +8,16 @@ file mkdir $reports
 # GLOBAL ROUTE
 # Metal2 and Metal3 are derated by a third to leave room for pin access.
 # Derating them by 0.65 and 0.5 left global routing overflowing after 30
-# rounds.
+# rounds. Layer assignment weighs resistance, because run J's long nets sat
+# on Metal2 and Metal3 (35 and 47% used, Metal4 8%), which have four times
+# the resistance of Metal4; on run J's tree that took setup before repair
+# from -0.968 to -0.613 ns.
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.2
 set_global_routing_layer_adjustment Metal5 0.2
-global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+global_route -congestion_iterations 100 -resistance_aware -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_stage_timing $reports/5_1_grt_before_repair.txt
@@ -41,7 +44,7 @@ global_route -start_incremental
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt} message]} {
   puts "global route: incremental routing failed ($message), routing every net again"
-  global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion_full.rpt -verbose
+  global_route -congestion_iterations 100 -resistance_aware -congestion_report_file $reports/5_1_congestion_full.rpt -verbose
 }
 estimate_parasitics -global_routing
 
