@@ -2,9 +2,11 @@
 # The kit's rules and cut resistances, with the slow corner's capacitance 12%
 # above nominal and the fast corner's 12% below, match sign-off's extraction.
 # Each corner's SPEF is written as NAME_CORNER.spef and read for that corner.
+# The typical SPEF is only written, for the clock report at the corner where
+# sign-off judges clock-pin slew.
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-set corner_capacitance {slow 1.12 fast 0.88}
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
 define_process_corner -ext_model_index 0 X
 
 # OpenRCX reorders every wire that it measures and drops the router's patches,
@@ -35,7 +37,9 @@ proc extract_corners {name} {
   foreach {corner factor} $::corner_capacitance {
     adjust_rc -cc_factor $factor -gndc_factor $factor
     write_spef $::build_dir/${name}_$corner.spef
-    read_spef -corner $corner $::build_dir/${name}_$corner.spef
+    if {$corner ne "typ"} {
+      read_spef -corner $corner $::build_dir/${name}_$corner.spef
+    }
   }
 
   # OpenRCX keeps the last factor and applies the next one relative to it,
