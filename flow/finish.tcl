@@ -9,7 +9,7 @@ file mkdir $reports
 # to some neighbours.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
-global_connect
+connect_supplies
 
 # FINAL VIEWS
 # The database and the DEF are written before extraction, which drops the

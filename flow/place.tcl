@@ -45,7 +45,7 @@ estimate_parasitics -placement
 
 # Repair buffers come after the grid's global_connect, so their supply pins
 # are tied here.
-global_connect
+connect_supplies
 
 write_db $build_dir/3_place.odb
 write_def $build_dir/3_place.def

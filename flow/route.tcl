@@ -37,7 +37,19 @@ report_stage_timing $reports/5_1_grt_before_repair.txt
 # chains of run I's worst paths, and remove_buffers after global routing
 # crashes in the router's net removal (signal 11), inside an incremental
 # route too.
+# Slew and capacitance are repaired on the platform's layer values, without
+# the fit to the extraction, which reads long nets low: with the fit, runs J
+# and K came out of detailed routing with 66 and 69 pins over the slew limit
+# (up to 3.69 ns), and the repair after routing, which sees no wire load,
+# left 16 of them.
+array set timing_fit [array get layer_fit]
+array set layer_fit {resistance 1.0 capacitance 1.0}
+read_wire_rc {slow fast}
+estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
+array set layer_fit [array get timing_fit]
+read_wire_rc {slow fast}
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 20 -skip_buffering
 repair_hold 0.03
 global_route -start_incremental

@@ -156,6 +156,22 @@ proc read_wire_rc {{corners {}}} {
   }
 }
 
+# global_connect passes over dont_touch cells, which left the 488 port
+# buffers of run J with no supply, so the flag is lifted while it runs.
+proc connect_supplies {} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend kept $inst
+      $inst setDoNotTouch 0
+    }
+  }
+  global_connect
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+}
+
 proc dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
