@@ -49,12 +49,23 @@ foreach members $chains {
     set insts [concat [lreplace $insts $pick $pick] [list [lindex $insts $pick]]]
   }
 
+  # The scan input gets a buffer of its own at the pin, because the RTL
+  # leaves the port unread and buffer_ports had nothing to buffer (run J's
+  # scan_in[4] met its first flop with no buffer).
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block scan_in_$chain]
-    $scan_in connect $previous
+  set in_net [$scan_in getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block scan_in_port_$chain]
+    $scan_in connect $in_net
   }
+  set previous [odb::dbNet_create $block scan_in_$chain]
+  set buffer [odb::dbInst_create $block $buffer_master input_scan_in_$chain]
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm X] connect $previous
+  set pin_box [$scan_in getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   foreach inst $insts {
     [$inst findITerm SCD] connect $previous
     set output [$inst findITerm Q]
@@ -78,6 +89,7 @@ foreach members $chains {
   set pin_box [$scan_out getBBox]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
 
   while {$old ne "NULL" && [llength [$old getITerms]] + [llength [$old getBTerms]] <= 1} {
     set driver [$old getFirstOutput]
