@@ -188,3 +188,86 @@ They change the RTL or the floorplan, so they are listed with the same columns.
      - Rows within 2.5 um of a macro are cut.
      - ``drc`` in the sign-off run of run I
      - no NW.b1 marker above the coefficient macro; the zero horizontal halo of run I left 371 markers at the SRAMs' side edges, fixed in the floorplan but not yet routed (Second full sign-off run)
+
+Findings of the review of the first full pass
+---------------------------------------------
+
+These cases come from a review of run I's reports and of the sign-off of the first full pass.
+The results name run J (routed from the flow of commit 93af772), run K (the same tree, routed from commit d79d210) and their sign-off runs, which are recorded in the run records Closure pass: run J and Sign-off of runs J and K.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 25 22 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - C1
+     - Setup repair at the tree and at global route strings rebuffer cells in series: 62 of run I's 121 failing endpoints, and 25 in a row on the worst path.
+     - high
+     - The tree stage removes every rebuffer cell behind the first of its chain before its last round, which only sizes, swaps and clones. Repair at global route no longer rebuffers, because removing buffers there crashes the router.
+     - worst paths after the tree and at global route of runs J and K
+     - RESULT_C1
+   * - C2
+     - FFT memory 1 into the gated ``drain_point`` registers missed by 0.66 ns, because the gated branch arrived 0.6 ns before the memory's clock pin.
+     - high
+     - The clock plan has every SRAM clock pin arrive no later than its earliest capture register, and the tree stage moves the pin up the register tree until it does. Clock gates sit on their branches.
+     - the clock report of runs J and K at the tree and after routing, hold at fast in sign-off
+     - RESULT_C2
+   * - C3
+     - The filter's first products (-0.75 ns) and the detector's energy sum (-0.80 ns) miss setup.
+     - medium
+     - Cells alone leave 1.30 to 1.51 ns (18 to 21% of the period) in each product stage at placement, so the RTL was not rebalanced. The wire dominates, and repair and layer assignment were improved instead.
+     - timing with ideal and placed wires on run I's placement (Closure pass: run J)
+     - RESULT_C3
+   * - C4
+     - Global route read 0.6 to 1 ns worse than the tree, so runs passed the route gate of -0.3 ns only with an override.
+     - medium
+     - Global-route layer values fitted to the extraction, resistance-aware layer assignment, clock gates on their branches, no rebuffer chains.
+     - global route of runs J and K; the release run of ``make signoff``
+     - RESULT_C4
+   * - C5
+     - 371 DRC markers at the SRAMs' side edges, where run I's rows abut the macros.
+     - high
+     - Rows are cut 2.4 um from the macros' sides and 2.5 um from their tops and bottoms.
+     - ``drc`` in the sign-off runs of runs J and K
+     - RESULT_C5
+   * - C6
+     - Eight SRAM ``A_DOUT`` pins over 64 fF, 12 slew and 13 capacitance misses, and five scan inputs without a port buffer.
+     - high
+     - Repair at global route and after routing keeps a fifth of the slew and capacitance limits in hand. Port buffers are dont_touch outside hold repair.
+     - ``electrical`` in the sign-off runs of runs J and K
+     - RESULT_C6
+   * - C7
+     - 168 ps of clock-pin slew at the typical corner on ``table_write_data``, behind one clock gate.
+     - medium
+     - A leaf whose sinks lie more than 180 um from its buffer is split in two, and a register on an inner clock net gets its own buffer where its slow-corner slew passes 200 ps.
+     - ``clocks`` in the sign-off runs of runs J and K
+     - RESULT_C7
+   * - C8
+     - The block's outline, its die, was 1.488 to 1 rather than 3:2.
+     - medium
+     - The die is 1760.64 x 1173.76 um with the core unchanged, and the target check holds the die's aspect ratio and a keep-out of a quarter of the die height.
+     - the target check on run I (fails) and on run J (passes), and in CI
+     - met: 1.5000, keep-out 300.19 x 295.86 um from the die corner
+   * - C9
+     - With both test clocks from one source, a hold false path between them in shift hid every crossing hold check.
+     - low
+     - Four exceptions name only the 84 functional D pins fed from the other clock, and every other crossing is timed.
+     - Hold between the test clocks in shift
+     - met on run I: 8 removal checks timed, worst +0.371 ns at fast; sign-off's shift checks pass
+   * - C10
+     - With the acknowledge synchronizer shortened to one stage, the bridge answers one ``hclk`` cycle early and no test noticed.
+     - low
+     - The interface document gives the least wait states of every access, and the testbench holds every access to them.
+     - the testbench on the mutant (``tests/cases/ack_sync_one_stage.diff``) and sign-off's mutants check
+     - met: the mutant fails all ten runs, and sign-off's draw kills it
+   * - C11
+     - The README quoted the fabric-clock figure from the flow's report.
+     - low
+     - Every figure that sign-off measures is quoted from sign-off, with its run.
+     - the README
+     - RESULT_C11
