@@ -89,7 +89,6 @@ foreach members $chains {
   set pin_box [$scan_out getBBox]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
 
   while {$old ne "NULL" && [llength [$old getITerms]] + [llength [$old getBTerms]] <= 1} {
     set driver [$old getFirstOutput]
