@@ -193,7 +193,7 @@ Findings of the review of the first full pass
 ---------------------------------------------
 
 These cases come from a review of run I's reports and of the sign-off of the first full pass.
-The results name run J (routed from the flow of commit 93af772), run K (the same tree, routed from commit d79d210) and their sign-off runs, which are recorded in the run records Closure pass: run J and Sign-off of runs J and K.
+The results name run J (routed from the flow of commit 93af772), run K (the same tree, routed from commit d79d210) and the sign-off of run J, which are recorded in the run records Closure pass: run J and Sign-off of run J.
 
 .. list-table::
    :header-rows: 1
@@ -210,43 +210,43 @@ The results name run J (routed from the flow of commit 93af772), run K (the same
      - high
      - The tree stage removes every rebuffer cell behind the first of its chain before its last round, which only sizes, swaps and clones. Repair at global route no longer rebuffers, because removing buffers there crashes the router.
      - worst paths after the tree and at global route of runs J and K
-     - RESULT_C1
+     - met at the tree and at global route: the 20 worst paths after the tree carry one rebuffer cell in all (84 in one path before the removal), setup after the tree -0.344 ns against run I's -0.607 ns; the 20 worst paths of run J's sign-off carry one
    * - C2
      - FFT memory 1 into the gated ``drain_point`` registers missed by 0.66 ns, because the gated branch arrived 0.6 ns before the memory's clock pin.
      - high
      - The clock plan has every SRAM clock pin arrive no later than its earliest capture register, and the tree stage moves the pin up the register tree until it does. Clock gates sit on their branches.
      - the clock report of runs J and K at the tree and after routing, hold at fast in sign-off
-     - RESULT_C2
+     - met after the tree for seven of eight macros; after routing four arrive 60 to 230 ps after their earliest capture register (specification, Clock plan), none of their read paths fails setup in run J, and hold at fast is +0.052 ns
    * - C3
      - The filter's first products (-0.75 ns) and the detector's energy sum (-0.80 ns) miss setup.
      - medium
      - Cells alone leave 1.30 to 1.51 ns (18 to 21% of the period) in each product stage at placement, so the RTL was not rebalanced. The wire dominates, and repair and layer assignment were improved instead.
      - timing with ideal and placed wires on run I's placement (Closure pass: run J)
-     - RESULT_C3
+     - open: the detector's energy sum (-0.504 ns) and the filter's first products (-0.481 ns) are still run J's two worst stages
    * - C4
      - Global route read 0.6 to 1 ns worse than the tree, so runs passed the route gate of -0.3 ns only with an override.
      - medium
      - Global-route layer values fitted to the extraction, resistance-aware layer assignment, clock gates on their branches, no rebuffer chains.
      - global route of runs J and K; the release run of ``make signoff``
-     - RESULT_C4
+     - missed: global route reads -0.871 ns in run J and -0.518 ns in run K, so the release run of ``make signoff`` stops at the gate
    * - C5
      - 371 DRC markers at the SRAMs' side edges, where run I's rows abut the macros.
      - high
      - Rows are cut 2.4 um from the macros' sides and 2.5 um from their tops and bottoms.
      - ``drc`` in the sign-off runs of runs J and K
-     - RESULT_C5
+     - met: 0 DRC markers in run J's sign-off
    * - C6
      - Eight SRAM ``A_DOUT`` pins over 64 fF, 12 slew and 13 capacitance misses, and five scan inputs without a port buffer.
      - high
      - Repair at global route and after routing keeps a fifth of the slew and capacitance limits in hand. Port buffers are dont_touch outside hold repair.
      - ``electrical`` in the sign-off runs of runs J and K
-     - RESULT_C6
+     - partly met: run J has 13 slew and 3 SRAM-output capacitance misses and ``scan_in[4]`` without a buffer; slew repair on unfitted wires (run L) and a buffer at every scan input (commit 902e3e4) follow
    * - C7
      - 168 ps of clock-pin slew at the typical corner on ``table_write_data``, behind one clock gate.
      - medium
      - A leaf whose sinks lie more than 180 um from its buffer is split in two, and a register on an inner clock net gets its own buffer where its slow-corner slew passes 200 ps.
      - ``clocks`` in the sign-off runs of runs J and K
-     - RESULT_C7
+     - partly met: one pin (``u_pfb.product1_first``) at 166 ps in run J, against three at 168 ps in run I
    * - C8
      - The block's outline, its die, was 1.488 to 1 rather than 3:2.
      - medium
@@ -270,4 +270,4 @@ The results name run J (routed from the flow of commit 93af772), run K (the same
      - low
      - Every figure that sign-off measures is quoted from sign-off, with its run.
      - the README
-     - RESULT_C11
+     - met: the README quotes every figure that sign-off measures from the sign-off of run J, the fabric clock from its timing report

@@ -204,6 +204,9 @@ Latencies
 Channel c of frame n therefore loads the slot outputs at edge ``s + 352n + 721 + 2c`` and is seen at the ports in the clock after it.
 A testbench measures the detect latency as that edge minus the drain read cycle, which is edge ``s + 352n + 713 + 2c``.
 
+The testbench's workload run (``test=workload``) checks both constants on every channel of every frame and fails on any other value.
+In the sign-off run of run J it measured a detect latency of exactly 8 clocks and an end-to-end latency of exactly 380 clocks on the RTL, with no spread, and the same run passed on the synthesized netlist and on run J's routed netlist in sign-off's gate-level simulation, with four seeds each.
+
 Number formats
 --------------
 
@@ -596,6 +599,50 @@ A read is captured by registers at the macro's pin edge, and some of these are g
 The flow meets it by moving the pin up the register tree one buffer at a time, unless the slew on the new net would pass 200 ps at the slow corner.
 The inputs of a macro come from registers with over 5 ns to spare, and its input hold only gains when its clock comes earlier.
 The project's clock report (``flow/clock_report.tcl``) gives, for each clock and corner, the spread and mean of the register arrivals and the worst clock-pin slew, and for each SRAM its clock arrival against its earliest capture register.
+On run J's routed and extracted database it gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Register insertion delay, min / mean / max (ns)
+     - Skew (ns)
+     - Worst clock-pin slew (ps)
+   * - ``clk``
+     - slow
+     - 1.614 / 1.920 / 2.252
+     - 0.638
+     - 216.8
+   * - ``clk``
+     - typical
+     - 1.027 / 1.219 / 1.447
+     - 0.420
+     - 166.2
+   * - ``clk``
+     - fast
+     - 0.693 / 0.822 / 0.995
+     - 0.302
+     - 133.7
+   * - ``hclk``
+     - slow
+     - 0.865 / 0.888 / 0.903
+     - 0.039
+     - 38.5
+   * - ``hclk``
+     - typical
+     - 0.551 / 0.568 / 0.579
+     - 0.028
+     - 25.1
+   * - ``hclk``
+     - fast
+     - 0.368 / 0.382 / 0.389
+     - 0.021
+     - 17.2
+
+After the tree, seven of the eight SRAM clock pins arrived before their earliest capture register and the coefficient macro 60 ps after it.
+Once routed, four arrive after it at the slow corner: FFT memory 0 by 60 ps, FFT memory 1 by 118 ps, the coefficient macro by 230 ps and the filter history by 93 ps.
+The plan is therefore not met on the routed block for those four, and their read paths are not among the failing setup paths of run J.
 
 .. list-table::
    :header-rows: 1

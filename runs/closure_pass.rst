@@ -224,5 +224,27 @@ Run K's worst path is the bridge's table read mux, where a ``sg13g2_nand3_1`` dr
 The slew repair at global route read these nets on the fitted layer values, which read long nets low.
 Since commit fbb5d25 it repairs slew and capacitance on the platform's values and timing on the fitted ones, and run L tests that from run K's tree.
 
+Run L (commit fbb5d25, from run K's tree) repaired slew at global route on the platform's values, with 182 buffers where run K had 87.
+It left detailed routing with 47 pins over the slew limit instead of 66, but after the two repair passes it ended at -0.688 ns (TNS -14.0 ns) with 16 slew lines still in the flow's report, so it did not improve on run J:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run L WNS / TNS (ns)
+   * - global route, after repair
+     - -0.518 / -15.0
+   * - routed, extracted
+     - -1.740 / -88.4
+   * - repair pass 2, estimate
+     - -0.418 / -4.5
+   * - final, extracted
+     - -0.688 / -14.0
+
+Its worst slew is ``u_fft.scale_real[13]`` (2.99 ns), driven by an ``sg13g2_o21ai_1`` at y = 888 um above FFT memory 0 into a register at y = 703 um below it.
+The memory spans x from 587 to 1371 um, so the net detours round its end, and the placer, which does not see the macro in a net's length, had put the two cells 185 um apart on either side of it.
+The detector's energy sum (along FFT memory 1) and the filter's first products have the same cause.
+The next fix therefore belongs in placement (keeping each stage's logic on one side of the FFT memories, or registering the signals that must cross them), not in repair.
+
 Run J's first sign-off found the 488 port buffers with no supply (``grid``: 976 supply pins on no net, and ``ir`` could not count their current), because ``global_connect`` passes over dont_touch cells.
 The flow now lifts the flag while it connects the supplies, and run J was finished again with that fix.

@@ -109,6 +109,37 @@ Hold, overflow and DRC count are given once a run reaches the stage that measure
      - 0 (router), 0 antenna
      - 1,192,270 (cells and macros)
      - Second routed pass
+   * - J
+     - af70030, flow 93af772 (3:2 die), finished with fbb5d25
+     - routed, two repair passes, filled, GDS, views, signed off
+     - -0.504 (extracted)
+     - -9.15
+     - 0.177 slow, 0.052 fast
+     - 0
+     - 0 (router), 0 antenna, 0 DRC markers
+     - 1,184,817 (cells and macros)
+     - Closure pass: run J, Sign-off of run J
+   * - K
+     - af70030, flow d79d210 (run J's tree, resistance-aware layers)
+     - routed, two repair passes, filled (no sign-off)
+     - -1.565 (extracted)
+     - -20.5
+     - 0.158 slow, 0.051 fast
+     - 0
+     - 0 (router), 0 antenna
+     - 1,183,059 (cells and macros)
+     - Closure pass: run J
+   * - L
+     - af70030, flow fbb5d25 (run K's tree, slew repair on unfitted wires)
+     - routed, two repair passes, filled, GDS, views
+     - -0.688 (extracted)
+     - -14.0
+     - 0.163 slow, 0.051 fast
+     - 0
+     - 0 (router), 0 antenna
+     - not recorded
+     - Closure pass: run J
 
 The records are First placed runs (runs A to E), Placement closure (run F), First routed run (run G), Setup at global route (why run G lost setup at global route) and Second routed pass (runs H and I).
-The sign-off runs on run G are recorded in First full sign-off run, and the one on run I in Second full sign-off run.
+The sign-off runs on run G are recorded in First full sign-off run, the one on run I in Second full sign-off run, and the one on run J in Sign-off of run J.
+Runs J, K and L, and the tree and global-route trials that led to them, are in Closure pass: run J.
