@@ -719,6 +719,7 @@ The planned size is about 31,000 cells, and the frozen RTL's 30,280 cells withou
 Sign-off's size check allows up to 62,000 cells, twice the plan, because synthesis settings alone move the count by half.
 
 Every later RTL change needs a reason from a report, a review finding or a failing test, and is listed here.
+There has been none up to Release 1.0 (commit e1c0d1d), whose best routed database, run J, is not signed off: setup misses by 0.504 ns at the slow corner, and a few slew, capacitance and clock-slew limits are missed (README, Release 1.0).
 Sign-off's ``utilisation_pct`` counts the whole core, and reads about two points lower.
 
 Macros are placed from the data flow, never turned by 90 degrees, with their pins toward the logic that uses them.

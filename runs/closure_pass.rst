@@ -241,6 +241,7 @@ It left detailed routing with 47 pins over the slew limit instead of 66, but aft
    * - final, extracted
      - -0.688 / -14.0
 
+Its sign-off (``signoff run signoff/meuse_mcr.toml -D flow=build/flow_l``) passed 26 checks and left setup (-0.688 ns, 71 endpoints, TNS -14.02 ns), 15 slew misses, one SRAM output at 69.3 fF and one clock pin at 156 ps open, and failed ``record`` only because its figures differ from run J's.
 Its worst slew is ``u_fft.scale_real[13]`` (2.99 ns), driven by an ``sg13g2_o21ai_1`` at y = 888 um above FFT memory 0 into a register at y = 703 um below it.
 The memory spans x from 587 to 1371 um, so the net detours round its end, and the placer, which does not see the macro in a net's length, had put the two cells 185 um apart on either side of it.
 The detector's energy sum (along FFT memory 1) and the filter's first products have the same cause.
