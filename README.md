@@ -10,12 +10,12 @@ The picture is the routed and filled block of run J, drawn by `scripts/layout_im
 The northwest corner is the keep-out for the chip's PLL.
 
 The block is **not signed off**.
-Its best routed database, run J, ends SIGNOFF OPEN with 25 checks passing, and setup at the slow corner, one clock pin's slew and a few slew and capacitance limits are still missed (run record Sign-off of run J).
+Its best routed database, run J, ends SIGNOFF OPEN with 26 checks passing, and setup at the slow corner, one clock pin's slew and a few slew and capacitance limits are still missed (run record Sign-off of run J).
 Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-The figures come from sign-off's run on run J (RTL af70030, 3:2 die, flow of commit 93af772 finished with the supply fix of commit fbb5d25), unless the row names another source.
+The figures come from sign-off's recorded run on run J (RTL af70030, 3:2 die, flow of commit 93af772 finished with the supply fix of commit fbb5d25), whose figures are in `runs/signoff.csv`, unless the row names another source.
 Sign-off times the flat block with its own extraction at every corner and 5% OCV.
 
 | Target (requirements) | Measured | Source | State |
