@@ -115,7 +115,7 @@ make ci
 ```
 
 `make ci` runs `signoff run signoff/meuse_mcr.toml --only lock,design,bench,coverage,mutants`, the four-state run, then the flow through global placement with its constraint, macro and supply checks, the floorplan and scan target check, `signoff run --early` on the placed database, and the scan shift through every chain.
-From a clean checkout it took about twelve minutes on this machine.
+From a clean checkout with an empty HOME it took 8 minutes 20 seconds on this machine at commit 24a007e.
 `.ci/run` installs what the command needs and calls it.
 Other targets: `make bench` (the testbench runs under Verilator), `make cases` (the reference model and its case files), the flow stages `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish`, `make gds` and `make views`, `make utilization ODB=...` and `make band-density ODB=...`.
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views, then runs the whole sign-off, the four-state run and the scan shift through the routed netlist; it takes about three hours, so it runs outside CI.
