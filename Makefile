@@ -243,6 +243,6 @@ ci: signoff-function four-state ci-flow
 # runs the whole sign-off and the project's own scripts. It takes hours.
 signoff: gds views
 	mkdir -p build
-	signoff run signoff/meuse_mcr.toml -j 8 2>&1 | tee build/signoff_full.log
+	signoff run signoff/meuse_mcr.toml -D flow=$(FLOW) -j 8 2>&1 | tee build/signoff_full.log
 	$(MAKE) four-state
 	$(MAKE) scan-shift SCAN_ODB=$(FLOW)/6_final.odb

@@ -175,3 +175,243 @@ proc repair_hold {margin} {
   }
   puts "hold repair: dont_touch lifted from [llength $kept] cells and set again"
 }
+
+# USEFUL SKEW
+# Most registers that miss setup at the slow corner launch paths with 2 to
+# 5 ns to spare, and their D pins have 0.25 to 0.7 ns of hold at the fast
+# corner (run J's extracted routed database: u_det.energy_scaled[27] -0.504
+# ns at D, 4.66 ns at Q, 0.50 ns of hold at D). Such a register's clock is
+# delayed by a buffer between its leaf net and its clock pin, one buffer a
+# round, while its D pin misses the target, its Q pin keeps the target plus
+# one step and its D pin keeps the hold floor plus one step. Registers on a
+# port path keep the tree's arrival, since their port budgets count from the
+# mean arrival. Registers that share a leaf net and are picked in one round
+# share one buffer.
+
+# Registers that a port reaches through combinational cells, or that reach
+# a port. The clock ports and the scan enable and mode ports, which are held
+# by case analysis in the functional mode, are left out.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set marked [dict create]
+  set seen [dict create]
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk hclk scan_en scan_mode}} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward $net
+    } else {
+      lappend backward $net
+    }
+  }
+  while {[llength $forward] > 0} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    if {[dict exists $seen f[$net getName]]} {
+      continue
+    }
+    dict set seen f[$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [string match sg13g2_*lgcp* $master]} {
+        continue
+      }
+      if {[string match sg13g2_*df* $master]} {
+        dict set marked [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend forward [$output getNet]
+        }
+      }
+    }
+  }
+  while {[llength $backward] > 0} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    if {[dict exists $seen b[$net getName]]} {
+      continue
+    }
+    dict set seen b[$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[string match sg13g2_*df* $master]} {
+        dict set marked [$inst getName] 1
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend backward [$input getNet]
+        }
+      }
+    }
+  }
+  return $marked
+}
+
+# target: the setup slack wanted at D and kept at Q (ns, slow corner).
+# hold_floor: the hold slack kept at D (ns, fast corner).
+# estimate: the command that updates parasitics after a round.
+proc useful_skew {tag target hold_floor rounds estimate} {
+  set block [ord::get_db_block]
+  set step_setup 0.15
+  set step_hold 0.10
+  set skip [port_registers]
+  puts "useful skew: [dict size $skip] registers on port paths keep the tree's arrival"
+  set delayed [dict create]
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set groups [dict create]
+    set picked 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_*df* $master]} {
+        continue
+      }
+      set name [$inst getName]
+      if {[dict exists $skip $name]} {
+        continue
+      }
+      set d [sta::find_pin $name/D]
+      set q [sta::find_pin $name/Q]
+      if {$d eq "NULL" || $q eq "NULL"} {
+        continue
+      }
+      set setup_d [get_property $d slack_max]
+      if {![string is double -strict $setup_d] || $setup_d >= $target} {
+        continue
+      }
+      set setup_q [get_property $q slack_max]
+      set hold_d [get_property $d slack_min]
+      if {![string is double -strict $setup_q] || $setup_q < $target + $step_setup} {
+        continue
+      }
+      if {![string is double -strict $hold_d] || $hold_d < $hold_floor + $step_hold} {
+        continue
+      }
+      set clock_iterm [$inst findITerm CLK]
+      set clock_net [$clock_iterm getNet]
+      if {$clock_net eq "NULL"} {
+        continue
+      }
+      dict lappend groups [$clock_net getName] $clock_iterm
+      dict incr delayed $name
+      incr picked
+    }
+    if {$picked == 0} {
+      break
+    }
+    dict for {net_name iterms} $groups {
+      set driver ""
+      foreach iterm [[$block findNet $net_name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      set x 0
+      set y 0
+      set pins {}
+      foreach iterm $iterms {
+        set location [[$iterm getInst] getLocation]
+        incr x [lindex $location 0]
+        incr y [lindex $location 1]
+        lappend pins [sta::find_pin [$iterm getName]]
+      }
+      set n [llength $iterms]
+      set dbu [$block getDbUnitsPerMicron]
+      set location [list [expr {double($x) / $n / $dbu}] [expr {double($y) / $n / $dbu}]]
+      insert_buffer -buffer_cell sg13g2_buf_2 -net [sta::find_net $net_name] -load_pins $pins -location $location \
+        -buffer_name skew_${tag}_$added -net_name skew_net_${tag}_$added
+      incr added
+    }
+    eval $estimate
+    puts [format "useful skew: round %d delays %d registers with %d buffers, setup WNS %.3f ns" \
+      $round $picked [dict size $groups] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  }
+  puts "useful skew: $added buffers, [dict size $delayed] registers delayed"
+  return $added
+}
+
+# LONG NETS
+# A net whose routed wire runs round a macro is longer than its Steiner
+# tree, so repair_design, which buffers on the tree, leaves its slew or its
+# driver's capacitance over the limit (run J after routing: 3.09 ns on
+# u_fft.scale_real[9] behind an o21ai_1, and 105 fF on an FFT memory's
+# A_DOUT[43]). Each such net gets a strong buffer at its driver's pin, so
+# that the weak driver or the SRAM output sees only the buffer's input, and
+# the buffer drives the routed wire. The violators are read from the
+# electrical report of the parasitics loaded at the time.
+proc buffer_long_nets {tag report} {
+  set block [ord::get_db_block]
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      # The database keeps the netlist's escaped brackets in its names.
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "long nets: no instance $inst_name in the electrical report line '$line'"
+    }
+    set iterm [$inst findITerm $term_name]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  set added 0
+  dict for {name net} $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set driver_master [[$driver getInst] getMaster]
+    if {[string match skew_* [[$driver getInst] getName]] || [string match long_* [[$driver getInst] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+      set location [[$driver getInst] getLocation]
+      lassign $location x y
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net $name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name long_${tag}_$added -net_name long_net_${tag}_$added
+    incr added
+  }
+  puts "long nets: $added nets over the slew or capacitance limit get a buffer at their driver"
+  return $added
+}

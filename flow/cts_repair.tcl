@@ -92,7 +92,13 @@ foreach inst [$block getInsts] {
 # A register that the tree builder hangs on an inner net, among the buffers
 # of the next level, sees that net's slew (175 ps at the typical corner on
 # rx_data_q[0] in run J). The registers of such a net get a buffer of their
-# own, of the driver's master, where their slow-corner slew passes 200 ps.
+# own, of the driver's master, at their centroid, where their slow-corner
+# slew passes 200 ps or, on an inner net, where a register lies over 150 um
+# from the driver: run J's u_pfb.product1_first, 341 um from its buf_16 on
+# an inner net, read 166 ps at the typical corner once routed, over the
+# 150 ps limit, though its estimate here was under 200 ps at slow.
+set shield_distance 150.0
+set dbu [$block getDbUnitsPerMicron]
 set shielded 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -100,26 +106,55 @@ foreach net [$block getNets] {
   }
   set driver ""
   set registers {}
+  set register_iterms {}
+  set buffer_sinks 0
   set slew 0.0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     } elseif {[$iterm isInputSignal] && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
       lappend registers [get_pins [$iterm getName]]
+      lappend register_iterms $iterm
       set slew [expr {max($slew, [get_property [get_pins [$iterm getName]] slew_max_rise])}]
+    } elseif {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      incr buffer_sinks
     }
   }
-  if {$driver eq "" || $slew <= $move_slew_limit || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+  if {$driver eq "" || [llength $registers] == 0 || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
     continue
   }
+  lassign [$driver getLocation] driver_x driver_y
+  set distance 0.0
+  set x 0
+  set y 0
+  foreach iterm $register_iterms {
+    lassign [[$iterm getInst] getLocation] register_x register_y
+    set distance [expr {max($distance, double(abs($register_x - $driver_x) + abs($register_y - $driver_y)) / $dbu)}]
+    incr x $register_x
+    incr y $register_y
+  }
+  if {$slew <= $move_slew_limit && !($buffer_sinks > 0 && $distance > $shield_distance)} {
+    continue
+  }
+  set n [llength $register_iterms]
   insert_buffer -buffer_cell [[$driver getMaster] getName] -net [get_nets [$net getName]] -load_pins $registers \
+    -location [list [expr {double($x) / $n / $dbu}] [expr {double($y) / $n / $dbu}]] \
     -buffer_name clkshield_$shielded -net_name clkshield_net_$shielded
-  puts [format "clock slew: %d registers of %s at %.0f ps get their own buffer" [llength $registers] [$net getName] [expr {1000.0 * $slew}]]
+  puts [format "clock slew: %d registers of %s at %.0f ps and up to %.0f um get their own buffer" \
+    [llength $registers] [$net getName] [expr {1000.0 * $slew}] $distance]
   incr shielded
 }
-detailed_placement
 estimate_parasitics -placement
 report_stage_timing $reports/4_cts_after_skew.txt
+
+# USEFUL SKEW
+# Registers that miss setup borrow from the paths that they launch, as far
+# as their D pins' hold allows (useful_skew in corners.tcl). The target of
+# 0.3 ns covers the loss from the tree to global route.
+useful_skew cts 0.3 0.1 6 {estimate_parasitics -placement}
+detailed_placement
+estimate_parasitics -placement
+report_stage_timing $reports/4_cts_after_useful_skew.txt
 
 # TIMING REPAIR
 # Setup is repaired at the slow corner and hold at the fast one. The hold

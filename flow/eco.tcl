@@ -62,9 +62,14 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   # global routes taken from the wires it stopped with RSZ-0074, and after it
   # had buffered on Steiner trees, repair_timing stopped with GRT-0703. Its
   # buffers are therefore sized without wire load, and a routed fanout buffer
-  # can still break the slew limit.
+  # can still break the slew limit. Nets over the slew or capacitance limit
+  # on their extracted wires therefore first get a strong buffer at their
+  # driver (buffer_long_nets), and registers that still miss setup borrow
+  # from the paths that they launch (useful_skew) before repair_timing.
   global_route -start_incremental
+  buffer_long_nets eco$pass $reports/5_2_eco_long_nets_$pass.rpt
   repair_design -slew_margin 20 -cap_margin 20
+  useful_skew eco$pass 0.05 0.05 4 {}
   repair_timing -setup -setup_margin $setup_margin
   repair_hold $hold_margin
   report_stage_timing $reports/5_2_eco_repair_timing_$pass.txt

@@ -41,15 +41,22 @@ report_stage_timing $reports/5_1_grt_before_repair.txt
 # the fit to the extraction, which reads long nets low: with the fit, runs J
 # and K came out of detailed routing with 66 and 69 pins over the slew limit
 # (up to 3.69 ns), and the repair after routing, which sees no wire load,
-# left 16 of them.
+# left 16 of them. A net that repair_design leaves over either limit, which
+# its Steiner tree reads short because the global route runs round a macro,
+# gets a strong buffer at its driver (buffer_long_nets in corners.tcl), and
+# registers that still miss setup borrow from the paths that they launch
+# (useful_skew) before setup repair.
 array set timing_fit [array get layer_fit]
 array set layer_fit {resistance 1.0 capacitance 1.0}
 read_wire_rc {slow fast}
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
+estimate_parasitics -global_routing
+buffer_long_nets grt $reports/5_1_grt_long_nets.rpt
 array set layer_fit [array get timing_fit]
 read_wire_rc {slow fast}
 estimate_parasitics -global_routing
+useful_skew grt 0.1 0.1 4 {estimate_parasitics -global_routing}
 repair_timing -setup -setup_margin 0.05 -repair_tns 20 -skip_buffering
 repair_hold 0.03
 global_route -start_incremental
