@@ -598,6 +598,15 @@ The SRAM clock pins hang on the register tree, never behind a clock gate.
 A read is captured by registers at the macro's pin edge, and some of these are gated groups a few buffers below their gate, so the intended arrival of each SRAM clock pin is no later than the earliest register that captures its read data.
 The flow meets it by moving the pin up the register tree one buffer at a time, unless the slew on the new net would pass 200 ps at the slow corner.
 The inputs of a macro come from registers with over 5 ns to spare, and its input hold only gains when its clock comes earlier.
+A register on an inner net of the tree, among the next level's buffers, gets a buffer of its own at its position where it lies more than 150 um from the net's driver or its estimated slew passes 200 ps at the slow corner.
+
+Registers that miss setup are clocked late on purpose (useful skew).
+A register's clock is delayed by one ``sg13g2_buf_2`` at a time between its leaf net and its clock pin, while its D pin misses the target, the paths that it launches keep the target plus 0.15 ns, and its D pin keeps the hold floor plus 0.1 ns at the fast corner.
+The targets are 0.3 ns after the tree, 0.1 ns at global route and 0.05 ns in each repair pass after routing, with a hold floor of 0.1, 0.1 and 0.05 ns.
+Registers that a port reaches through logic, or that reach a port, keep the tree's arrival, because the port budgets count from the mean register arrival.
+The SRAM clock pins and the clock gates are never delayed this way.
+The skew figures below therefore include these deliberate delays.
+
 The project's clock report (``flow/clock_report.tcl``) gives, for each clock and corner, the spread and mean of the register arrivals and the worst clock-pin slew, and for each SRAM its clock arrival against its earliest capture register.
 On run J's routed and extracted database it gave the figures below.
 

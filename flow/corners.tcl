@@ -265,6 +265,60 @@ proc port_registers {} {
   return $marked
 }
 
+# Setup slack at D and Q and hold slack at D, or empty where a pin is missing
+# or unconstrained.
+proc register_slacks {name} {
+  set d [sta::find_pin $name/D]
+  set q [sta::find_pin $name/Q]
+  if {$d eq "NULL" || $q eq "NULL"} {
+    return {}
+  }
+  set slacks [list [get_property $d slack_max] [get_property $q slack_max] [get_property $d slack_min]]
+  foreach slack $slacks {
+    if {![string is double -strict $slack]} {
+      return {}
+    }
+  }
+  return $slacks
+}
+
+# Registers whose D pins a register's Q reaches through combinational cells.
+proc capture_registers {inst} {
+  set pending [list [[$inst findITerm Q] getNet]]
+  set seen [dict create]
+  set found [dict create]
+  while {[llength $pending] > 0 && [dict size $seen] < 5000} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[[$load getMaster] isBlock] || [string match sg13g2_*lgcp* $master]} {
+        continue
+      }
+      if {[string match sg13g2_*df* $master]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          dict set found [$load getName] $load
+        }
+        continue
+      }
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
 # target: the setup slack wanted at D and kept at Q (ns, slow corner).
 # hold_floor: the hold slack kept at D (ns, fast corner).
 # estimate: the command that updates parasitics after a round.
@@ -277,34 +331,48 @@ proc useful_skew {tag target hold_floor rounds estimate} {
   set delayed [dict create]
   set added 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    set groups [dict create]
-    set picked 0
+    set wanted [dict create]
+    set blocked {}
     foreach inst [$block getInsts] {
-      set master [[$inst getMaster] getName]
-      if {![string match sg13g2_*df* $master]} {
+      if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
         continue
       }
       set name [$inst getName]
       if {[dict exists $skip $name]} {
         continue
       }
-      set d [sta::find_pin $name/D]
-      set q [sta::find_pin $name/Q]
-      if {$d eq "NULL" || $q eq "NULL"} {
+      lassign [register_slacks $name] setup_d setup_q hold_d
+      if {$setup_d eq "" || $setup_d >= $target} {
         continue
       }
-      set setup_d [get_property $d slack_max]
-      if {![string is double -strict $setup_d] || $setup_d >= $target} {
-        continue
+      if {$setup_q < $target + $step_setup} {
+        lappend blocked $inst
+      } elseif {$hold_d >= $hold_floor + $step_hold} {
+        dict set wanted $name $inst
       }
-      set setup_q [get_property $q slack_max]
-      set hold_d [get_property $d slack_min]
-      if {![string is double -strict $setup_q] || $setup_q < $target + $step_setup} {
-        continue
+    }
+
+    # A register held back by the paths that it launches needs their capture
+    # registers delayed first (drain_point between FFT memory 1 and the
+    # detector, with 57 ps for both stages in run M1).
+    foreach inst $blocked {
+      set limit [expr {[lindex [register_slacks [$inst getName]] 1] + $step_setup}]
+      foreach capture [capture_registers $inst] {
+        set name [$capture getName]
+        if {[dict exists $skip $name] || [dict exists $wanted $name]} {
+          continue
+        }
+        lassign [register_slacks $name] setup_d setup_q hold_d
+        if {$setup_d ne "" && $setup_d < $limit && $setup_q >= $target + $step_setup
+            && $hold_d >= $hold_floor + $step_hold} {
+          dict set wanted $name $capture
+        }
       }
-      if {![string is double -strict $hold_d] || $hold_d < $hold_floor + $step_hold} {
-        continue
-      }
+    }
+
+    set groups [dict create]
+    set picked 0
+    dict for {name inst} $wanted {
       set clock_iterm [$inst findITerm CLK]
       set clock_net [$clock_iterm getNet]
       if {$clock_net eq "NULL"} {

@@ -37,10 +37,11 @@ proc cell_place {inst} {
 
 # PASSES
 # A second pass sees the wires of the first pass's buffers, which the first
-# repair_design sized without any wire load.
+# repair_design sized without any wire load. A third catches the few that the
+# second one adds (run M1 ended with one fanout buffer at 323 fF).
 set setup_margin 0.05
 set hold_margin 0.05
-set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 2}]
+set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 3}]
 for {set pass 1} {$pass <= $passes} {incr pass} {
   if {$pass > 1} {
     extract_corners 5_2_eco_pass$pass
@@ -69,7 +70,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   global_route -start_incremental
   buffer_long_nets eco$pass $reports/5_2_eco_long_nets_$pass.rpt
   repair_design -slew_margin 20 -cap_margin 20
-  useful_skew eco$pass 0.05 0.05 4 {}
+  useful_skew eco$pass 0.05 0.05 6 {}
   repair_timing -setup -setup_margin $setup_margin
   repair_hold $hold_margin
   report_stage_timing $reports/5_2_eco_repair_timing_$pass.txt
