@@ -35,6 +35,58 @@ proc cell_place {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
 }
 
+# CLOCK PIN SLEW
+# Skew buffers are placed before their wires exist, and one of them reached
+# 170 ps at the typical corner (run 93c34c3, drain_point[6] and [12]),
+# because a later skew buffer on the same leaf sat across FFT memory 1. Each
+# pass therefore gives registers whose extracted clock slew passes 190 ps at
+# the slow corner (about 130 ps at typical) a buf_4 beside them, one for
+# each cluster of 40 um on a leaf.
+proc buffer_clock_pins {tag limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+    if {[string is double -strict $slew] && $slew > $limit} {
+      dict lappend groups [[$iterm getNet] getName] $iterm
+    }
+  }
+  set added 0
+  dict for {net_name iterms} $groups {
+    set clusters {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set found -1
+      for {set i 0} {$i < [llength $clusters]} {incr i} {
+        lassign [lindex $clusters $i] cluster_x cluster_y
+        if {abs($x - $cluster_x) + abs($y - $cluster_y) <= 40 * $dbu} {
+          set found $i
+          break
+        }
+      }
+      if {$found < 0} {
+        lappend clusters [list $x $y [list $iterm]]
+      } else {
+        lset clusters $found 2 [concat [lindex $clusters $found 2] [list $iterm]]
+      }
+    }
+    foreach cluster $clusters {
+      lassign $cluster x y members
+      set pins [lmap iterm $members {sta::find_pin [$iterm getName]}]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net $net_name] -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkpin_${tag}_$added -net_name clkpin_net_${tag}_$added
+      incr added
+    }
+  }
+  puts "clock pins: $added buffers for registers over [expr {round(1000 * $limit)}] ps of clock slew at the slow corner"
+}
+
 # PASSES
 # A second pass sees the wires of the first pass's buffers, which the first
 # repair_design sized without any wire load. A third catches the few that the
@@ -67,10 +119,15 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   # on their extracted wires therefore first get a strong buffer at their
   # driver (buffer_long_nets), and registers that still miss setup borrow
   # from the paths that they launch (useful_skew) before repair_timing.
+  # The last pass adds no skew buffer, so that every clock leaf is extracted
+  # and checked at least once.
   global_route -start_incremental
+  buffer_clock_pins eco$pass 0.190
   buffer_long_nets eco$pass $reports/5_2_eco_long_nets_$pass.rpt
   repair_design -slew_margin 20 -cap_margin 20
-  useful_skew eco$pass 0.05 0.05 6 {}
+  if {$pass < $passes} {
+    useful_skew eco$pass 0.05 0.05 6 {}
+  }
   repair_timing -setup -setup_margin $setup_margin
   repair_hold $hold_margin
   report_stage_timing $reports/5_2_eco_repair_timing_$pass.txt
