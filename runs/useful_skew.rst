@@ -1,0 +1,80 @@
+Closure pass: useful skew and long nets
+=======================================
+
+Run J's sign-off left 61 endpoints failing setup at the slow corner, 13 pins over the slew limit, three SRAM outputs over 64 fF and one clock pin at 166 ps.
+We read the failing registers on run J's extracted database before changing anything.
+Almost every one launches paths with 2 to 5 ns to spare and has 0.25 to 0.7 ns of hold at its D pin at the fast corner:
+
+.. code-block:: text
+
+   D setup  register                             Q setup  D hold (fast)
+   -0.504   u_det.energy_scaled[27]               4.660    0.502
+   -0.481   u_pfb.real_by_low[0][19]              3.127    0.562
+   -0.435   u_det.ii_high[19]                     3.534    0.671
+   -0.425   u_det.state_write_data[62]            3.461    0.264
+   -0.391   u_hop.u_hash.b3[31]                   2.482    0.360
+   -0.305   drain_point[26]                       0.008    0.744
+
+So the misses are local to one stage, and the stage after it can give time back.
+The exception is ``drain_point``, which sits between the read of FFT memory 1 and the detector's products, with little time on either side.
+
+Fixes
+-----
+
+* Useful skew (``useful_skew`` in ``flow/corners.tcl``).
+  A register that misses the target at D gets an ``sg13g2_buf_2`` between its leaf net and its clock pin, one a round, while the paths that it launches keep the target plus 0.15 ns and its D pin keeps the hold floor plus 0.1 ns.
+  A register held back by its own launched paths first has their capture registers delayed, on the same terms.
+  Registers on port paths, the clock gates and the SRAM clock pins are left alone.
+  It runs after the tree (target 0.3 ns, six rounds), at global route (0.1 ns, four rounds) and in each repair pass after routing (0.05 ns, six rounds).
+* Long nets (``buffer_long_nets``).
+  A net over the slew or capacitance limit on its global-routed or extracted wires gets an ``sg13g2_buf_8`` at its driver.
+  repair_design buffers on the Steiner tree, which reads a net that runs round a macro far too short, so it had left these nets alone.
+* A register on an inner clock net more than 150 um from the net's driver gets a buffer of its own, placed at the register (run J's ``u_pfb.product1_first``, 341 um from its ``buf_16``).
+* Three repair passes after routing instead of two.
+
+Runs
+----
+
+Run M2 took the release placement of commit e1c0d1d through the tree and global route with the first version of the skew step (commit 93c34c3, without the capture-register rule):
+
+.. code-block:: text
+
+   tree, e1c0d1d        slow clk setup_wns_ns -0.344   setup_tns_ns -3.004
+   tree, run M2         slow clk setup_wns_ns -0.027   setup_tns_ns -0.040
+   global route, M2     slow clk setup_wns_ns -0.179   setup_tns_ns -0.656   (before repair -0.453)
+
+The tree stage put 427 buffers on 269 registers and the global-route stage 197 on 156.
+Clock skew at the typical corner after the tree went from 0.485 to 0.819 ns, all of it deliberate.
+
+Run M1 repaired run J's routed database (before its repair passes) with the same version, to judge the repair after routing on a known layout.
+Its first pass buffered 41 long nets and delayed 160 registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, slow corner unless noted)
+     - Run J
+     - Run M1
+   * - Setup WNS
+     - -0.504 ns
+     - -0.131 ns
+   * - Setup TNS, failing endpoints
+     - -9.15 ns, 61
+     - -0.259 ns, 5
+   * - Hold WNS (fast)
+     - +0.052 ns
+     - +0.042 ns
+   * - Slew misses
+     - 13 (worst 3.089 ns)
+     - 0
+   * - Capacitance misses
+     - 3 SRAM outputs (worst 105.1 fF)
+     - 1 fanout buffer at 323 fF (limit 300)
+   * - Clock-pin slew (typical)
+     - 166 ps
+     - 165 ps (run J's tree, no new buffer)
+
+Its worst path was the read of FFT memory 1 into ``drain_point[19]`` (-0.131 ns), whose launched paths had only 0.188 ns, so the skew step could not move it.
+A third pass on run M1's result changed nothing (-0.131 ns).
+With the capture-register rule added, the skew step alone took run M1's final database from -0.131 to -0.050 ns in one session, which decided commit 6a7e52d.
+It delayed 43 registers with 62 buffers, and left a hold miss of 13 ps at the fast corner for hold repair.
