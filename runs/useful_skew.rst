@@ -78,3 +78,35 @@ Its worst path was the read of FFT memory 1 into ``drain_point[19]`` (-0.131 ns)
 A third pass on run M1's result changed nothing (-0.131 ns).
 With the capture-register rule added, the skew step alone took run M1's final database from -0.131 to -0.050 ns in one session, which decided commit 6a7e52d.
 It delayed 43 registers with 62 buffers, and left a hold miss of 13 ps at the fast corner for hold repair.
+
+Clean build of 93c34c3 (run M3)
+-------------------------------
+
+``make signoff`` from a clean clone of commit 93c34c3, with no override, went through every stage for the first time.
+Global route read -0.178 ns (TNS -0.621 ns) against the route gate of -0.3 ns, and the two repair passes after routing ended at +0.051 ns on our extraction.
+Its sign-off ended SIGNOFF FAIL with 25 checks passing:
+
+.. code-block:: text
+
+   FAIL  slack        42 of 43 items passed
+           fail pending/*: nothing fails under the pending row meuse_mcr:slack: remove the row
+   OPEN  electrical   13 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout26074/X 384.5 fF (at most 300)
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/typ_1p20V_25C: 170.17 ps (at most 150), drain_point[12]$_DFF_P_/CLK; 2 of 4617 pins over
+
+Setup and hold were met at every corner in both modes (setup +0.051 ns at slow, hold +0.045 ns at fast), so ``slack`` failed only because its pending row had nothing left to cover.
+``record`` failed too, because ``runs/signoff.csv`` still held run J's figures.
+We then recorded this run's figures with ``--record`` (``runs/signoff.csv``).
+
+The capacitance miss is a fanout buffer of repair_design that the second pass placed and that was only extracted afterwards, so a third pass was added (commit 6a7e52d).
+The two clock pins hang on a skew buffer of the first pass whose leaf also fed a skew buffer of a later round across FFT memory 1, 120 um away:
+
+.. code-block:: text
+
+   Net skew_net_eco1_10325728   wire 72 fF, driver sg13g2_buf_2 at (1274, 407)
+    drain_point[12]$_DFF_P_/CLK   (1319, 448)   170 ps at typical
+    drain_point[6]$_DFF_P_/CLK    (1274, 448)   170 ps
+    skew_eco1_19225818/A          (1247, 289)
+
+Each repair pass now gives a register over 190 ps of extracted clock slew at the slow corner a ``buf_4`` of its own, and the last pass adds no skew buffer, so that every skew leaf is extracted and checked before the layout is final (commit e421434).
