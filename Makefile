@@ -109,7 +109,7 @@ route: $(FLOW)/5_route.odb
 # POST-ROUTE REPAIR
 # Slew, capacitance, setup and hold are repaired on extracted parasitics, and
 # the nets that changed are routed again.
-.PHONY: eco
+.PHONY: eco margin
 
 $(FLOW)/eco.stamp: FORCE
 	$(call stamp,flow/corners.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc)
@@ -119,11 +119,21 @@ $(FLOW)/5_2_eco.odb: $(FLOW)/5_route.odb $(FLOW)/eco.stamp
 
 eco: $(FLOW)/5_2_eco.odb
 
+# Nets within a tenth of their slew or SRAM-output load limit get a buffer,
+# because sign-off's extraction reads a little above ours.
+$(FLOW)/margin.stamp: FORCE
+	$(call stamp,flow/corners.tcl flow/extract.tcl flow/eco_margin.tcl constraints/func.sdc)
+
+$(FLOW)/5_3_margin.odb: $(FLOW)/5_2_eco.odb $(FLOW)/margin.stamp
+	$(OPENROAD) flow/eco_margin.tcl 2>&1 | tee $(FLOW)/5_3_margin.log
+
+margin: $(FLOW)/5_3_margin.odb
+
 # FILL AND FINAL DATABASE
 $(FLOW)/finish.stamp: FORCE
 	$(call stamp,flow/finish.tcl flow/extract.tcl scripts/layout_image.py)
 
-$(FLOW)/6_final.odb: $(FLOW)/5_2_eco.odb $(FLOW)/finish.stamp
+$(FLOW)/6_final.odb: $(FLOW)/5_3_margin.odb $(FLOW)/finish.stamp
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW)/6_final.log
 	for corner in slow typ fast; do \
 	  CLOCK_ODB=$(FLOW)/6_final.odb CLOCK_SPEF=$(FLOW)/6_final_$$corner.spef CLOCK_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl > $(FLOW)/6_final_clock_$$corner.log 2>&1; \

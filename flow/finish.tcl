@@ -1,6 +1,6 @@
 source [file dirname [info script]]/corners.tcl
 
-load_routed_stage $build_dir/5_2_eco.odb
+load_routed_stage $build_dir/5_3_margin.odb
 set reports $build_dir/reports
 file mkdir $reports
 

@@ -1,0 +1,134 @@
+source [file dirname [info script]]/corners.tcl
+
+load_routed_stage $build_dir/5_2_eco.odb
+set_dont_use $dont_use_cells
+set reports $build_dir/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+source $flow_dir/extract.tcl
+extract_corners 5_3_margin_before
+report_stage_timing $reports/5_3_margin_before_timing.txt
+
+# ROUTING SETTINGS
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.2
+set_global_routing_layer_adjustment Metal5 0.2
+
+# NETS NEAR THEIR LIMITS
+# Sign-off's extraction read run N's u_fft.u_mem0 A_DOUT[45] at 64.19 fF
+# against the macro's 64 fF, where ours read 64.1 fF and no violation. An
+# SRAM output over nine tenths of its limit gets a buffer at the pin, and
+# the slew limit is tightened to nine tenths for the other nets.
+set sram_load_limit [expr {0.9 * 0.064}]
+set sram_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    sta::redirect_string_begin
+    report_net -digits 5 [get_full_name [sta::Pin_net [sta::find_pin [$iterm getName]]]]
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+      error "margin: no total capacitance for [$iterm getName]"
+    }
+    set load [expr {$high ne "" ? $high : $low}]
+    if {$load > $sram_load_limit} {
+      lappend sram_nets $net $iterm $load
+    }
+  }
+}
+
+set place_before [dict create]
+foreach inst [$block getInsts] {
+  dict set place_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+}
+
+global_route -start_incremental
+set added 0
+foreach {net iterm load} $sram_nets {
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [$net getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name margin_sram_$added -net_name margin_sram_net_$added
+  puts [format "margin: %s at %.1f fF gets a buffer at the pin" [$iterm getName] [expr {1000.0 * $load}]]
+  incr added
+}
+set_max_transition [expr {0.9 * 2.507}] [current_design]
+set added [expr {$added + [buffer_long_nets margin $reports/5_3_margin_long_nets.rpt]}]
+repair_timing -setup -setup_margin 0.05 -skip_buffering
+repair_hold 0.05
+
+# LEGALIZATION
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $place_before $name]
+      && [dict get $place_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# STALE WIRES
+set stale [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $place_before $name]
+      && [dict get $place_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set stale [$net getName] $net
+    }
+  }
+}
+dict for {name net} $stale {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "margin: $added buffers, [dict size $stale] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/5_3_margin_congestion.rpt
+
+# DETAILED ROUTE
+set drc_report $reports/5_3_margin_drc.rpt
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+set round 0
+while {[check_antennas] > 0 && $round < 3} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  detailed_route -output_drc $drc_report -verbose 1
+  incr round
+}
+check_antennas -report_file $reports/5_3_margin_antennas.log
+if {![file exists $drc_report]} {
+  error "margin: no router report $drc_report"
+}
+set report [open $drc_report]
+set violations [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+if {$violations > 0} {
+  error "margin: detailed route left $violations violations, see $drc_report"
+}
+check_placement -verbose
+write_db $build_dir/5_3_margin.odb
+
+# TIMING
+extract_corners 5_3_margin
+report_stage_timing $reports/5_3_margin_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_margin_electrical.rpt
