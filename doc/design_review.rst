@@ -193,7 +193,7 @@ Findings of the review of the first full pass
 ---------------------------------------------
 
 These cases come from a review of run I's reports and of the sign-off of the first full pass.
-The results name run J (routed from the flow of commit 93af772), run K (the same tree, routed from commit d79d210) and the sign-off of run J, which are recorded in the run records Closure pass: run J and Sign-off of run J.
+The results name run J (routed from the flow of commit 93af772), run K (the same tree, routed from commit d79d210), the sign-off of run J, and run N, the clean build of the release, which are recorded in the run records Closure pass: run J, Sign-off of run J, Closure pass: useful skew and long nets, and Release 1.0 runs.
 
 .. list-table::
    :header-rows: 1
@@ -215,20 +215,20 @@ The results name run J (routed from the flow of commit 93af772), run K (the same
      - FFT memory 1 into the gated ``drain_point`` registers missed by 0.66 ns, because the gated branch arrived 0.6 ns before the memory's clock pin.
      - high
      - The clock plan has every SRAM clock pin arrive no later than its earliest capture register, and the tree stage moves the pin up the register tree until it does. Clock gates sit on their branches.
-     - the clock report of runs J and K at the tree and after routing, hold at fast in sign-off
-     - met after the tree for seven of eight macros; after routing four arrive 60 to 230 ps after their earliest capture register (specification, Clock plan), none of their read paths fails setup in run J, and hold at fast is +0.052 ns
+     - the clock report of runs J, K and N at the tree and after routing, hold at fast in sign-off
+     - partly met: after the tree seven of eight macros arrive first; after routing three arrive 96 to 228 ps after their earliest capture register in run N (specification, Clock plan), and every read path meets setup and hold in run N's sign-off
    * - C3
      - The filter's first products (-0.75 ns) and the detector's energy sum (-0.80 ns) miss setup.
      - medium
      - Cells alone leave 1.30 to 1.51 ns (18 to 21% of the period) in each product stage at placement, so the RTL was not rebalanced. The wire dominates, and repair and layer assignment were improved instead.
-     - timing with ideal and placed wires on run I's placement (Closure pass: run J)
-     - open: the detector's energy sum (-0.504 ns) and the filter's first products (-0.481 ns) are still run J's two worst stages
+     - timing with ideal and placed wires on run I's placement (Closure pass: run J), run N's sign-off
+     - met in run N without an RTL change: registers that miss setup are clocked late where the stage after them has time to give (useful skew), and run N meets setup at every corner
    * - C4
      - Global route read 0.6 to 1 ns worse than the tree, so runs passed the route gate of -0.3 ns only with an override.
      - medium
      - Global-route layer values fitted to the extraction, resistance-aware layer assignment, clock gates on their branches, no rebuffer chains.
-     - global route of runs J and K; the release run of ``make signoff``
-     - missed: global route reads -0.871 ns in run J and -0.518 ns in run K, so the release run of ``make signoff`` stops at the gate
+     - global route of runs J, K, M3 and N; the release run of ``make signoff``
+     - met: with useful skew at the tree and at global route, global route reads -0.178 ns in run M3 and -0.251 ns in run N, and ``make signoff`` goes through the committed gate of -0.3 ns
    * - C5
      - 371 DRC markers at the SRAMs' side edges, where run I's rows abut the macros.
      - high
@@ -239,14 +239,14 @@ The results name run J (routed from the flow of commit 93af772), run K (the same
      - Eight SRAM ``A_DOUT`` pins over 64 fF, 12 slew and 13 capacitance misses, and five scan inputs without a port buffer.
      - high
      - Repair at global route and after routing keeps a fifth of the slew and capacitance limits in hand. Port buffers are dont_touch outside hold repair.
-     - ``electrical`` in the sign-off runs of runs J and K
-     - partly met: run J has 13 slew and 3 SRAM-output capacitance misses and ``scan_in[4]`` without a buffer; slew repair on unfitted wires (run L) and a buffer at every scan input (commit 902e3e4) follow
+     - ``electrical`` in the sign-off runs of runs J, K and N
+     - met in run N: nets over a limit on routed wires get a strong buffer at their driver, SRAM outputs over nine tenths of 64 fF and nets over nine tenths of the slew limit get one in a last stage on the routed database, and every scan input has its port buffer
    * - C7
      - 168 ps of clock-pin slew at the typical corner on ``table_write_data``, behind one clock gate.
      - medium
      - A leaf whose sinks lie more than 180 um from its buffer is split in two, and a register on an inner clock net gets its own buffer where its slow-corner slew passes 200 ps.
-     - ``clocks`` in the sign-off runs of runs J and K
-     - partly met: one pin (``u_pfb.product1_first``) at 166 ps in run J, against three at 168 ps in run I
+     - ``clocks`` in the sign-off runs of runs J, K and N
+     - met in run N: worst clock-pin slew 118.6 ps at typical; registers over 150 um from the driver of an inner net get their own buffer, and every repair pass after routing buffers clock pins over 190 ps at slow
    * - C8
      - The block's outline, its die, was 1.488 to 1 rather than 3:2.
      - medium

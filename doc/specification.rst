@@ -205,7 +205,7 @@ Channel c of frame n therefore loads the slot outputs at edge ``s + 352n + 721 +
 A testbench measures the detect latency as that edge minus the drain read cycle, which is edge ``s + 352n + 713 + 2c``.
 
 The testbench's workload run (``test=workload``) checks both constants on every channel of every frame and fails on any other value.
-In the sign-off run of run J it measured a detect latency of exactly 8 clocks and an end-to-end latency of exactly 380 clocks on the RTL, with no spread, and the same run passed on the synthesized netlist and on run J's routed netlist in sign-off's gate-level simulation, with four seeds each.
+In the sign-off run of run N (Release 1.0) it measured a detect latency of exactly 8 clocks and an end-to-end latency of exactly 380 clocks on the RTL, with no spread, and the same run passed on the synthesized netlist and on run N's routed netlist in sign-off's gate-level simulation, with four seeds each.
 
 Number formats
 --------------
@@ -602,13 +602,16 @@ A register on an inner net of the tree, among the next level's buffers, gets a b
 
 Registers that miss setup are clocked late on purpose (useful skew).
 A register's clock is delayed by one ``sg13g2_buf_2`` at a time between its leaf net and its clock pin, while its D pin misses the target, the paths that it launches keep the target plus 0.15 ns, and its D pin keeps the hold floor plus 0.1 ns at the fast corner.
-The targets are 0.3 ns after the tree, 0.1 ns at global route and 0.05 ns in each repair pass after routing, with a hold floor of 0.1, 0.1 and 0.05 ns.
+Where the paths that a failing register launches hold it back, the registers that capture them are delayed first, on the same terms.
+The targets are 0.3 ns after the tree, 0.1 ns at global route and 0.05 ns in the first two of the three repair passes after routing, with a hold floor of 0.1, 0.1 and 0.05 ns.
+The last pass adds no skew buffer, and every pass gives a register whose extracted clock slew passes 190 ps at the slow corner a ``sg13g2_buf_4`` of its own, so every skew leaf is extracted and checked before the layout is final.
 Registers that a port reaches through logic, or that reach a port, keep the tree's arrival, because the port budgets count from the mean register arrival.
 The SRAM clock pins and the clock gates are never delayed this way.
 The skew figures below therefore include these deliberate delays.
 
 The project's clock report (``flow/clock_report.tcl``) gives, for each clock and corner, the spread and mean of the register arrivals and the worst clock-pin slew, and for each SRAM its clock arrival against its earliest capture register.
-On run J's routed and extracted database it gave the figures below.
+On run N's routed and extracted database it gave the figures below.
+The spread includes the deliberate delays, up to 1.53 ns after the mean at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -620,38 +623,38 @@ On run J's routed and extracted database it gave the figures below.
      - Worst clock-pin slew (ps)
    * - ``clk``
      - slow
-     - 1.614 / 1.920 / 2.252
-     - 0.638
-     - 216.8
+     - 1.777 / 2.122 / 3.651
+     - 1.874
+     - 153.8
    * - ``clk``
      - typical
-     - 1.027 / 1.219 / 1.447
-     - 0.420
-     - 166.2
+     - 1.132 / 1.351 / 2.276
+     - 1.143
+     - 118.6
    * - ``clk``
      - fast
-     - 0.693 / 0.822 / 0.995
-     - 0.302
-     - 133.7
+     - 0.765 / 0.917 / 1.542
+     - 0.777
+     - 95.6
    * - ``hclk``
      - slow
-     - 0.865 / 0.888 / 0.903
-     - 0.039
-     - 38.5
+     - 0.855 / 0.882 / 0.896
+     - 0.042
+     - 37.4
    * - ``hclk``
      - typical
-     - 0.551 / 0.568 / 0.579
-     - 0.028
-     - 25.1
+     - 0.546 / 0.566 / 0.577
+     - 0.031
+     - 24.5
    * - ``hclk``
      - fast
-     - 0.368 / 0.382 / 0.389
-     - 0.021
-     - 17.2
+     - 0.364 / 0.381 / 0.389
+     - 0.024
+     - 16.9
 
-After the tree, seven of the eight SRAM clock pins arrived before their earliest capture register and the coefficient macro 60 ps after it.
-Once routed, four arrive after it at the slow corner: FFT memory 0 by 60 ps, FFT memory 1 by 118 ps, the coefficient macro by 230 ps and the filter history by 93 ps.
-The plan is therefore not met on the routed block for those four, and their read paths are not among the failing setup paths of run J.
+After the tree, seven of the eight SRAM clock pins arrived before their earliest capture register and the coefficient macro 60 ps after it (run M3, the same tree).
+Once routed, three arrive after it at the slow corner in run N: FFT memory 1 by 106 ps, the coefficient macro by 228 ps and the filter history by 96 ps.
+The plan is therefore not met on the routed block for those three, and their read paths meet setup in run N's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -728,7 +731,7 @@ The planned size is about 31,000 cells, and the frozen RTL's 30,280 cells withou
 Sign-off's size check allows up to 62,000 cells, twice the plan, because synthesis settings alone move the count by half.
 
 Every later RTL change needs a reason from a report, a review finding or a failing test, and is listed here.
-There has been none up to Release 1.0 (commit e1c0d1d), whose best routed database, run J, is not signed off: setup misses by 0.504 ns at the slow corner, and a few slew, capacitance and clock-slew limits are missed (README, Release 1.0).
+There has been none up to Release 1.0 (commit c9276d1), whose clean build, run N, is signed off (README, Release 1.0).
 Sign-off's ``utilisation_pct`` counts the whole core, and reads about two points lower.
 
 Macros are placed from the data flow, never turned by 90 degrees, with their pins toward the logic that uses them.

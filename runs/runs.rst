@@ -139,7 +139,58 @@ Hold, overflow and DRC count are given once a run reaches the stage that measure
      - 0 (router), 0 antenna
      - not recorded
      - Closure pass: run J
+   * - M1
+     - af70030, run J's route, repair of commit 93c34c3 (long nets, useful skew)
+     - repaired, two passes, filled, GDS, views, signed off
+     - -0.131 (sign-off)
+     - -0.259
+     - 0.042 fast
+     - 0
+     - 0 (router), 0 antenna
+     - 1,188,972 (cells and macros)
+     - Closure pass: useful skew and long nets
+   * - M2
+     - af70030, release placement of e1c0d1d, flow 93c34c3 without the far-register clock buffer
+     - global route (gate passed)
+     - -0.179
+     - -0.656
+     - 0.028 fast
+     - 0
+     - not run
+     - 1,180,772 (cells and macros)
+     - Closure pass: useful skew and long nets
+   * - M3
+     - af70030, flow 93c34c3, clean ``make signoff``
+     - routed, two repair passes, filled, GDS, views, signed off
+     - +0.051 (sign-off)
+     - 0
+     - 0.045 fast
+     - 0
+     - 0 DRC markers
+     - 1,187,736 (cells and macros)
+     - Closure pass: useful skew and long nets
+   * - N
+     - af70030, flow 6a7e52d to routing, e421434 from the repair after routing, clean ``make signoff``
+     - routed, three repair passes, filled, GDS, views, signed off
+     - +0.014 (sign-off)
+     - 0
+     - 0.030 fast
+     - 0
+     - 0 DRC markers
+     - 1,197,472 (cells and macros)
+     - Closure pass: useful skew and long nets
+   * - N (release)
+     - af70030, run N's repair with the margin stage of 1df7e3e, ``make signoff``
+     - margin stage, filled, GDS, views, signed off
+     - +0.008 (sign-off)
+     - 0
+     - 0.050 fast
+     - 0
+     - 0 DRC markers
+     - 1,197,547 (cells and macros)
+     - Release 1.0 runs
 
 The records are First placed runs (runs A to E), Placement closure (run F), First routed run (run G), Setup at global route (why run G lost setup at global route) and Second routed pass (runs H and I).
 The sign-off runs on run G are recorded in First full sign-off run, the one on run I in Second full sign-off run, and the one on run J in Sign-off of run J.
 Runs J, K and L, and the tree and global-route trials that led to them, are in Closure pass: run J.
+Runs M1 to M3 and run N are in Closure pass: useful skew and long nets, and the release run on run N in Release 1.0 runs.

@@ -110,3 +110,84 @@ The two clock pins hang on a skew buffer of the first pass whose leaf also fed a
     skew_eco1_19225818/A          (1247, 289)
 
 Each repair pass now gives a register over 190 ps of extracted clock slew at the slow corner a ``buf_4`` of its own, and the last pass adds no skew buffer, so that every skew leaf is extracted and checked before the layout is final (commit e421434).
+
+Clean build of the release flow (run N)
+---------------------------------------
+
+Run N is ``make signoff`` in a clean clone, with no override and eight threads.
+It ran from commit 6a7e52d through detailed routing.
+We stopped it in its first repair pass after routing, moved the clone to commit e421434, which changes only ``flow/eco.tcl``, and ran ``make signoff`` again, so make rebuilt from the repair after routing on (the Makefile's stamps hash each stage's inputs).
+Before its sign-off step the clone moved to e4c11f7, which changes only the pending list and ``runs/``.
+
+.. code-block:: text
+
+   tree            slow clk setup_wns_ns -0.027   setup_tns_ns -0.040
+   global route    slow clk setup_wns_ns -0.251   setup_tns_ns -0.761   (gate -0.3)
+   repair pass 1   1055 cells added, 1871 nets routed again
+   repair pass 2   74 cells added, 113 nets
+   repair pass 3   2 cells added, 8 nets, no skew buffer, no clock pin over 190 ps
+   after repair    slow clk setup_wns_ns 0.014   fast clk hold_wns_ns 0.050
+
+Its sign-off ended SIGNOFF FAIL with 27 checks passing.
+Setup, hold, clock-pin slew (118.6 ps at typical), DRC (0 markers), LVS and IR drop passed, and one SRAM output failed ``electrical`` by 0.19 fF:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_fft.u_mem0.g_64x64.u_macro/A_DOUT[45] 64.19 fF (at most 64)
+   FAIL  record
+           fail wire_length_um: 2.474e+06, recorded as 2.4249e+06 (within 4.85e+04)
+
+Our extraction read that net at 64.1 to 64.2 fF, and OpenSTA in the flow reported no violation on it, so no repair had touched it.
+A last stage on the routed database (``flow/eco_margin.tcl``, commit 1df7e3e) now buffers every SRAM output over nine tenths of its load limit at the pin and every net over nine tenths of the slew limit at its driver, then repairs setup by sizing and hold, and routes the changed nets.
+On run N's repaired database it buffered ``A_DOUT[45]`` of FFT memory 0 (64.2 fF), ``A_DOUT[51]`` of FFT memory 1 (63.8 fF) and one long net, and ended at +0.008 ns setup and +0.050 ns hold on our extraction.
+The ``record`` miss is the wire length of run N against run M3's recorded figures, 2.0% longer, mostly from the skew buffers that the capture-register rule added.
+
+With the margin stage (commit 1df7e3e), run N's recorded sign-off passed every check:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   SIGNOFF PASS meuse_mcr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Run J
+     - Run M3
+     - Run N
+   * - setup WNS, func, slow
+     - -0.504 ns (61 endpoints)
+     - +0.051 ns
+     - +0.008 ns
+   * - hold WNS, func, fast
+     - +0.052 ns
+     - +0.045 ns
+     - +0.050 ns
+   * - slew and capacitance misses
+     - 13 and 3
+     - 0 and 1
+     - 0 and 0
+   * - worst clock-pin slew, typical
+     - 166 ps
+     - 170 ps
+     - 118.6 ps
+   * - clock skew (sign-off's figure)
+     - not recorded
+     - 1.391 ns
+     - 1.781 ns
+   * - power
+     - 61.0 mW
+     - 62.2 mW
+     - 63.2 mW
+
+The deliberate skew costs about 2 mW of clock power and 2% of wire length against run J, and leaves little hold margin at the fast corner (+0.050 ns against the 0.05 ns hold repair margin).
+
+Not done, or left as is:
+
+* The three SRAM clock pins that arrive after their earliest capture register are not moved again after routing (specification, Clock plan).
+* The skew step's buffer cell and grouping are fixed (``sg13g2_buf_2``, one per leaf net a round); its groups can span a macro, which the repair after routing now catches from the extracted slew rather than avoiding.
+* The margin stage repeats the legalization and rerouting steps of the repair after routing in a file of its own.
