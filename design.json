@@ -64,7 +64,8 @@
       "+test=reset_write",
       "+test=tracker",
       "+test=startup",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=restart"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3,7 +3,7 @@ Meuse-MCR verification
 
 The top-level testbench (``tb/meuse_mcr_tb.sv``) drives the block only through its ports, as ``dut``, and checks every output against the specification or against the reference model's case files.
 It was written from the specification and the interface document, not from the RTL.
-Sign-off builds it with Verilator and runs each of its ten runs once (``signoff run signoff/meuse_mcr.toml --only bench``).
+Sign-off builds it with Verilator and runs each of its eleven runs once (``signoff run signoff/meuse_mcr.toml --only bench``).
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
 
 Runs
@@ -46,6 +46,9 @@ Runs
    * - ``test=overflow``
      - the overflow case: saturation in the filter, the butterflies and the twiddle products, compared with the model
      - S4
+   * - ``test=restart``
+     - ``rst_n`` alone at 32 points of the frame in mid-traffic and a stop by ``CTRL`` at 16 more, each new start compared with the reference at every edge
+     - restarts
 
 The testbench drives both resets high for three clocks at power-up and then asserts them, because the simulators apply an asynchronous reset only on its falling edge.
 Under Verilator no signal is unknown, so the unknown-value watchers of ``test=startup`` cannot fail there, and the four-state run below stands in for them.
@@ -89,12 +92,86 @@ All five checks passed in 3 minutes 28 seconds.
 The draw took the shortened synchronizer again (mutant 9, bit 0 of the constant in ``stage[STAGES-1]`` inverted), and ``test=reset_ahb`` caught it with the new check.
 One mutant (``u_fft.memory0_read`` stuck at 1 at the macro's ``A_REN`` pin) was set aside without proof, as a change of a RAM's pins only, and redrawn.
 The draw can change between runs, so another run may take other mutants.
-Two survivors remain, within the bars:
+Two survivors remained, within the bars: ``u_steer.frame_time`` without its reset, and ``u_fft.point_active`` stuck at 1.
 
-* ``u_steer.frame_time`` without its reset: the register is loaded in every drained frame before any start record reads it, so no port shows the change
-* ``u_fft.point_active`` stuck at 1: the valid flags of the multiplier pipeline then stay high and its registers load in every clock, but the memory writes follow the frame schedule, so no port shows the change
+We looked in the specification and the interface document for a behaviour at the ports that either of the two survivors changes, and found none.
+No test was written for them, because a test that caught them would hold the block to more than the documents state.
 
-No test has been written for these two, and the reasons above are our reading of the RTL, not a proof.
+* ``frame_time`` is loaded from the time base at the end of frame cycle 8 of every frame while the engine runs.
+  A start record is loaded only in frame cycle 8 + 2c of a frame whose drain is valid, and the record of channel 0 takes the time base directly, so every record reads a value loaded in its own frame.
+  After every start, whether after a reset or a stop, FFT frames -1 and 0 run before the first frame with a valid drain, and frame cycle 8 of each loads the register.
+  The value held over a reset, or the start value after power-up, therefore never reaches ``slot_rec_time``.
+* ``point_active`` gates the clock of the butterfly output registers and starts the valid flags of the multiplier pipeline.
+  Stuck at 1, these registers also load between groups and between passes.
+  Every transform write follows the frame schedule, though, and takes the two points of its own group, which leave the pipeline in the clocks just before the write.
+  The words written to both FFT memories are the same, and so is everything drained from them.
+
+To check this reading, we applied each mutant to a copy of the RTL outside the repository with ``patch -p1``.
+The patches are ``tests/cases/steer_frame_time_no_reset.diff``, which removes the reset of ``frame_time``, and ``tests/cases/fft_point_active_stuck.diff``, which ties every read of ``point_active`` to 1.
+The mutants check models a lost reset by holding the register's reset input inactive, which the first patch matches.
+It also runs every bench with all registers starting at one (``+verilator+rand+reset+1``), and a register without a reset keeps that value until its first load, so we ran both start values.
+
+The search added one run to the testbench, ``test=restart``.
+It asserts ``rst_n`` alone at 32 points of the frame in mid-traffic (frame cycles 2 to 13 among them) and stops the engine by a ``CTRL`` write at 16 more, and each new start is compared with the reference at every edge.
+It passes on the unchanged RTL and catches neither mutant, and it stays in the testbench as a test of restarts in mid-traffic (Meuse-MCR specification, Frame schedule).
+
+* ``make -f tb/bench.mk bench`` in a copy of the repository, with zero start values, on the unchanged RTL and on each patched copy.
+* The same testbench built with ``--x-initial unique``, with zero and with all-ones start values, and with a monitor bound into ``dut`` in these builds only.
+  The monitor folds every output port into a checksum at every falling edge of its clock.
+  A ``slot_rec_time`` changed on purpose in an RTL copy changed the workload run's checksum and failed the workload run and ``test=restart``, so the monitor and the run see the record fields.
+
+An assertion of ``mcr_fft`` fails in the first clock, before the reset has acted, when every register starts at one, so the all-ones builds left the RTL's assertions out in all three copies, as the mutants check's netlist does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - RTL
+     - ``tb/bench.mk``, zero start
+     - monitor build, zero start
+     - monitor build, all-ones start
+   * - unchanged
+     - 11 of 11 runs pass
+     - 11 of 11 runs pass
+     - 11 of 11 runs pass
+   * - ``frame_time`` without its reset
+     - 11 of 11 runs pass
+     - 11 of 11 runs pass, every checksum equal
+     - 11 of 11 runs pass, every checksum equal
+   * - ``point_active`` stuck at 1
+     - 11 of 11 runs pass
+     - 11 of 11 runs pass, every checksum equal
+     - 11 of 11 runs pass, every checksum equal
+
+No output of either mutant differed from the unchanged RTL's in any clock of any run.
+This rests on the stimulus of these runs and on our reading of the RTL, and it is not a proof.
+The monitor was not added to the testbench, because it compares two copies of the RTL and checks nothing on its own.
+
+We then ran ``signoff run signoff/meuse_mcr.toml --only lock,design,bench,coverage,mutants -j 4`` on the working tree on top of commit 0ea60dd, with the two patches and ``test=restart`` added.
+All five checks passed in 2 minutes 28 seconds.
+The eleven bench runs took 7.0 seconds together in ``tb/bench.mk``'s build, against the limit of 40.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Result
+   * - ``lock``
+     - 2 of 2 items
+   * - ``design``
+     - 14 of 14 items
+   * - ``bench``
+     - 15 of 15 items, all eleven runs end with ``BENCH PASS``, frame 352 clocks, detect latency 8, end-to-end latency 380
+   * - ``coverage``
+     - lines 99.7 % (1114 of 1117), branches 98.4 % (368 of 374)
+   * - ``mutants``
+     - 30 of 30 caught over all modules, 19 of 20 in control logic
+
+Both mutants were in the draw.
+``frame_time`` (mutant 1) was set aside without proof, under the check's rule for changes that show only at a RAM's idle pins, in unused reads or order of words, or in scan mode, and redrawn, together with ``u_fft.memory0_read`` at ``A_REN`` (mutant 12).
+``point_active`` (mutant 106) is the one survivor in control logic.
+An earlier run of the same check left ``frame_time`` a survivor, because that analysis may not finish, so a later run may list it again.
 
 Case files
 ----------

@@ -1,5 +1,5 @@
 BENCH_DIR    ?= build/tb
-BENCH_TESTS  ?= workload registers_tables slots cadence reset_clk reset_ahb reset_write tracker startup overflow
+BENCH_TESTS  ?= workload registers_tables slots cadence reset_clk reset_ahb reset_write tracker startup overflow restart
 PDK_ROOT     ?= /opt/pdk
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog

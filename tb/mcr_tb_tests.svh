@@ -673,12 +673,64 @@
     run_case("slots", 1'b0);
   endtask
 
+  // RESTART
+  // rst_n alone, or a stop by CTRL, at 48 points of the frame in mid-traffic.
+  // Every restart is compared with the reference at every edge.
+  task automatic run_restart();
+    int offset;
+    bit stop;
+
+    power_up(32'h0007_0000);
+    tap_gain = '{1, 0, 0, 0, 0, 0, 0, 0};
+    load_gains();
+    tone_count = 0;
+    add_tone(15, 500, 0, MAX_FRAMES - 1, 16'h0000);
+    add_tone(31, 450, 0, MAX_FRAMES - 1, 16'h0000);
+    add_tone(47, 400, 0, MAX_FRAMES - 1, 16'h0000);
+    add_tone(63, 350, 0, MAX_FRAMES - 1, 16'h0000);
+
+    for (int restart = 0; restart < 48; restart++) begin
+      offset = restart < 12 ? restart + 2 : (restart * 37) % 352;
+      stop = restart % 3 == 2;
+      configure(ADDR_SFD0, 32'h0);
+      configure(ADDR_SFD1, {16'h0, SFD1_RESET});
+      configure(ADDR_THRESHOLD, 32'h0);
+      configure(ADDR_POWER_FLOOR, 32'h1);
+      configure(ADDR_RESERVE, 32'h0);
+      start_engine();
+      wait_frames(2 + restart % 2);
+      do @(negedge clk); while (frame_cycle(cycle) != offset);
+
+      if (stop) begin
+        ref_compare = 1'b0;
+        ahb_write(ADDR_CTRL, 32'h0);
+        reference_stop();
+        engine_running = 1'b0;
+        measure_on = 1'b0;
+        rx_run = 1'b0;
+        repeat (300 + restart) @(negedge clk);
+      end else begin
+        rst_n = 1'b0;
+        reference_stop();
+        engine_running = 1'b0;
+        config_reset();
+        measure_on = 1'b0;
+        rx_run = 1'b0;
+        repeat (5 + restart % 4) @(negedge clk);
+        release_clk_reset();
+        wait_bridge_ready();
+      end
+      $display("restart %0d: %s at frame cycle %0d, %0d records so far", restart, stop ? "stop" : "rst_n", offset, ref_records);
+    end
+    check(ref_records > 100, $sformatf("%0d start records over the restarts, expected over 100", ref_records));
+  endtask
+
   // RUN SELECTION
   // Each run has its own process, which keeps the generated code of any one process small.
-  localparam int RUN_COUNT = 10;
+  localparam int RUN_COUNT = 11;
   localparam string RUN_NAMES [RUN_COUNT] = '{
     "workload", "registers_tables", "slots", "cadence", "reset_clk", "reset_ahb", "reset_write",
-    "tracker", "startup", "overflow"
+    "tracker", "startup", "overflow", "restart"
   };
 
   int run_index = -1;
@@ -711,3 +763,4 @@
   initial begin wait (run_index == 7); run_tracker();              finish_run(); end
   initial begin wait (run_index == 8); run_startup();              finish_run(); end
   initial begin wait (run_index == 9); run_case("overflow", 1'b0); finish_run(); end
+  initial begin wait (run_index == 10); run_restart();             finish_run(); end
