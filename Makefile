@@ -163,10 +163,11 @@ gds: $(FLOW)/6_final.gds
 VIEWS := $(FLOW)/views
 VIEW_FILES := meuse_mcr.gds meuse_mcr.lef meuse_mcr_slow.lib meuse_mcr_fast.lib meuse_mcr.v \
   meuse_mcr_slow.spef meuse_mcr_fast.spef meuse_mcr_func.sdc meuse_mcr_shift.sdc
-LEF_CHECKS := outline keepout chip_layer pin_layer pin_edge supply cover
+LEF_CHECKS := outline keepout chip_layer pin_layer pin_edge supply cover antenna_missing antenna_value
 VIEW_INPUTS := flow/setup.tcl flow/corners.tcl flow/abstract.tcl flow/views.tcl flow/views_sdc.tcl \
   scripts/check_lef.py scripts/compare_views.py constraints/func.sdc constraints/shift.sdc \
-  tests/cases/abstract_bad.lef tests/cases/abstract_bad_outline.txt scripts/pin_map.py tests/cases/pin_off_edge.lef
+  tests/cases/abstract_bad.lef tests/cases/abstract_bad_outline.txt tests/cases/abstract_bad_antenna.txt \
+  scripts/pin_map.py tests/cases/pin_off_edge.lef
 
 $(FLOW)/views.stamp: FORCE
 	$(call stamp,$(VIEW_INPUTS))
@@ -175,8 +176,9 @@ $(VIEWS)/SHA256SUMS: $(FLOW)/6_final.odb $(FLOW)/6_final.gds $(FLOW)/views.stamp
 	mkdir -p $(VIEWS)
 	rm -f $(addprefix $(VIEWS)/,$(VIEW_FILES) SHA256SUMS)
 	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(FLOW)/views_abstract.log
-	python3 scripts/check_lef.py $(VIEWS)/meuse_mcr.lef $(FLOW)/abstract_outline.txt | tee $(FLOW)/check_lef.log
-	status=0; python3 scripts/check_lef.py tests/cases/abstract_bad.lef tests/cases/abstract_bad_outline.txt > $(FLOW)/check_lef_bad.log || status=$$?; \
+	python3 scripts/check_lef.py $(VIEWS)/meuse_mcr.lef $(FLOW)/abstract_outline.txt $(FLOW)/abstract_antenna.txt | tee $(FLOW)/check_lef.log
+	status=0; python3 scripts/check_lef.py tests/cases/abstract_bad.lef tests/cases/abstract_bad_outline.txt tests/cases/abstract_bad_antenna.txt \
+	  > $(FLOW)/check_lef_bad.log || status=$$?; \
 	  cat $(FLOW)/check_lef_bad.log; \
 	  test $$status -eq 1 || { echo "views: the LEF check gave status $$status on the bad case, expected 1"; exit 1; }
 	for check in $(LEF_CHECKS); do \

@@ -14,10 +14,16 @@ PIN_CLEARANCE = 2.5
 TOLERANCE = 0.0005
 REPORT_LIMIT = 20
 
-USAGE = """usage: check_lef.py ABSTRACT.lef OUTLINE.txt
+ANTENNA_KINDS = ("ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALCUTAREA", "ANTENNADIFFAREA", "ANTENNAGATEAREA")
+LAYER_KINDS = {"ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALCUTAREA"}
+
+USAGE = """usage: check_lef.py ABSTRACT.lef OUTLINE.txt ANTENNA.txt
 OUTLINE.txt gives the die and the keep-out in microns, one box a line:
   die X0 Y0 X1 Y1
-  keepout X0 Y0 X1 Y1"""
+  keepout X0 Y0 X1 Y1
+ANTENNA.txt gives the unrounded antenna figures of each signal pin, one a line:
+  PIN ANTENNAGATEAREA|ANTENNADIFFAREA VALUE
+  PIN ANTENNAPARTIALMETALAREA|ANTENNAPARTIALCUTAREA LAYER VALUE"""
 
 
 class ReadError(Exception):
@@ -54,6 +60,15 @@ class Pin:
         self.line = line
         self.use = "SIGNAL"
         self.shapes = []
+        self.antenna = {}
+        self.repeated = []
+
+
+class Figure:
+    def __init__(self, value, decimals, line):
+        self.value = value
+        self.decimals = decimals
+        self.line = line
 
 
 # READING
@@ -156,6 +171,19 @@ PIN_STATEMENTS = {"DIRECTION", "SHAPE", "TAPERRULE", "NETEXPR", "SUPPLYSENSITIVI
                   "GROUNDSENSITIVITY", "MUSTJOIN", "PROPERTY"}
 
 
+def read_antenna_figure(words, keyword, line):
+    if len(words) == 3 and words[1] == "LAYER":
+        layer = words[2]
+    elif len(words) == 1:
+        layer = None
+    else:
+        raise ReadError(f"line {line}: {keyword} must read '{keyword} VALUE [LAYER NAME] ;'")
+    match = re.fullmatch(r"\d+(?:\.(\d+))?", words[0])
+    if not match:
+        raise ReadError(f"line {line}: {keyword} value {words[0]} is not a plain decimal")
+    return layer, Figure(float(words[0]), len(match.group(1) or ""), line)
+
+
 def read_pin(reader, name, line):
     pin = Pin(name, line)
     while True:
@@ -168,6 +196,11 @@ def read_pin(reader, name, line):
             pin.use = reader.statement()[0]
         elif keyword == "PORT":
             pin.shapes.extend(read_shapes(reader, f"PIN {name}"))
+        elif keyword in ANTENNA_KINDS:
+            layer, figure = read_antenna_figure(reader.statement(), keyword, statement_line)
+            if (keyword, layer) in pin.antenna:
+                pin.repeated.append((keyword, layer, statement_line))
+            pin.antenna[(keyword, layer)] = figure
         elif keyword in PIN_STATEMENTS or keyword.startswith("ANTENNA"):
             reader.statement()
         else:
@@ -250,6 +283,31 @@ def read_outline(path):
     return boxes["die"], boxes["keepout"]
 
 
+def read_antenna(path):
+    figures = {}
+    with open(path) as antenna_file:
+        for number_, line in enumerate(antenna_file, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) == 4 and words[1] in LAYER_KINDS:
+                pin, kind, layer, value = words
+            elif len(words) == 3 and words[1] in ANTENNA_KINDS and words[1] not in LAYER_KINDS:
+                pin, kind, value = words
+                layer = None
+            else:
+                raise ReadError(f"{path} line {number_}: expected 'PIN KIND [LAYER] VALUE'")
+            area = number(value, f"{number_} of {path}")
+            if area < 0:
+                raise ReadError(f"{path} line {number_}: negative area {value}")
+            if (kind, layer) in figures.setdefault(pin, {}):
+                raise ReadError(f"{path} line {number_}: {describe_figure(kind, layer)} of PIN {pin} given twice")
+            figures[pin][(kind, layer)] = area
+    if not figures:
+        raise ReadError(f"{path}: no antenna figures")
+    return figures
+
+
 # GEOMETRY
 def overlap(box, other):
     return (box[0] < other[2] - TOLERANCE and box[2] > other[0] + TOLERANCE
@@ -292,7 +350,11 @@ def union_area(boxes):
 
 
 # CHECKS
-def check(macros, die, keepout):
+def describe_figure(kind, layer):
+    return f"{kind} LAYER {layer}" if layer else kind
+
+
+def check(macros, die, keepout, figures):
     misses = {}
 
     def miss(name, message):
@@ -355,22 +417,51 @@ def check(macros, die, keepout):
         open_area = die_area - union_area(clipped)
         if open_area > 1e-3:
             miss("cover", f"{layer}: {open_area:.3f} um2 of the die outside the keep-out is neither obstructed nor next to a pin")
+
+    # Each figure must match the unrounded one to the decimals written.
+    signal_pins = {name: pin for name, pin in macro.pins.items() if pin.use not in ("POWER", "GROUND")}
+    for name, pin in signal_pins.items():
+        kinds = {kind for kind, _ in pin.antenna}
+        for kind in ANTENNA_KINDS:
+            if kind not in kinds:
+                miss("antenna_missing", f"PIN {name} has no {kind}")
+        for kind, layer, line in pin.repeated:
+            miss("antenna_value", f"PIN {name} gives {describe_figure(kind, layer)} twice (line {line})")
+        expected = figures.get(name)
+        if expected is None:
+            miss("antenna_value", f"PIN {name} has no figures in the antenna file")
+            continue
+        for (kind, layer), value in expected.items():
+            figure = pin.antenna.get((kind, layer))
+            if figure is None:
+                if kind in kinds:
+                    miss("antenna_missing", f"PIN {name} has no {describe_figure(kind, layer)}")
+                continue
+            if abs(figure.value - value) > 0.5 * 10 ** -figure.decimals + 1e-9:
+                miss("antenna_value", f"PIN {name} {describe_figure(kind, layer)} {figure.value:.{figure.decimals}f} (line {figure.line}), the database gives {value:g}")
+        for (kind, layer), figure in pin.antenna.items():
+            if (kind, layer) not in expected:
+                miss("antenna_value", f"PIN {name} {describe_figure(kind, layer)} (line {figure.line}) has no figure in the antenna file")
+    for name in figures:
+        if name not in signal_pins:
+            miss("antenna_missing", f"the antenna file gives figures for PIN {name}, which is no signal pin of the abstract")
     return misses
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) != 4:
         print(USAGE, file=sys.stderr)
         return 2
-    lef_path, outline_path = sys.argv[1:]
+    lef_path, outline_path, antenna_path = sys.argv[1:]
     try:
         die, keepout = read_outline(outline_path)
+        figures = read_antenna(antenna_path)
         macros = read_lef(lef_path)
     except (OSError, ReadError) as error:
         print(f"LEF CHECK ERROR {lef_path}: {error}")
         return 2
 
-    misses = check(macros, die, keepout)
+    misses = check(macros, die, keepout, figures)
     for name, messages in misses.items():
         for message in messages[:REPORT_LIMIT]:
             print(f"FAIL {name}: {message}")
@@ -381,7 +472,8 @@ def main():
         return 1
     pins = sum(len(macro.pins) for macro in macros)
     obstructions = sum(len(macro.obstructions) for macro in macros)
-    print(f"LEF CHECK PASS {lef_path}: {pins} pins, {obstructions} obstruction shapes, keep-out {' '.join(f'{v:g}' for v in keepout)} free")
+    annotated = sum(1 for macro in macros for pin in macro.pins.values() if pin.antenna)
+    print(f"LEF CHECK PASS {lef_path}: {pins} pins ({annotated} with antenna figures), {obstructions} obstruction shapes, keep-out {' '.join(f'{v:g}' for v in keepout)} free")
     return 0
 
 

@@ -42,7 +42,7 @@ HEADER = re.compile(r'(VERSION \S+|BUSBITCHARS "\S\S"|DIVIDERCHAR "\S"|NAMESCASE
 MACRO_STATEMENT = re.compile(r"(CLASS|FOREIGN|SYMMETRY|SITE)\b.* ;")
 SIZE = re.compile(rf"SIZE {NUMBER} BY {NUMBER} ;")
 ORIGIN = re.compile(rf"ORIGIN {NUMBER} {NUMBER} ;")
-PIN_STATEMENT = re.compile(r"(DIRECTION|USE|SHAPE) (\S+)(?: \S+)* ;")
+PIN_STATEMENT = re.compile(r"(DIRECTION|USE|SHAPE|ANTENNA[A-Z]+) (\S+)(?: \S+)* ;")
 LAYER = re.compile(r"LAYER (\S+)(?: .*)? ;")
 RECT = re.compile(rf"RECT(?: MASK \d+)? {NUMBER} {NUMBER} {NUMBER} {NUMBER} ;")
 

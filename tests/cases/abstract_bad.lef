@@ -13,6 +13,17 @@ MACRO meuse_mcr
   PIN rx_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.0000 LAYER Metal1 ;
+    ANTENNAPARTIALMETALAREA 0.1520 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 3.1350 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.0000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.0000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via1 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via2 ;
+    ANTENNAPARTIALCUTAREA 0.0000 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.0000 LAYER Via4 ;
+    ANTENNADIFFAREA 0.0000 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
         RECT  0 20.16 0.72 20.36 ;
@@ -22,21 +33,43 @@ MACRO meuse_mcr
   PIN slot_valid[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.0000 LAYER Metal1 ;
+    ANTENNAPARTIALMETALAREA 0.4123 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.0000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.6720 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.0000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.0722 LAYER Via1 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via2 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.0000 LAYER Via4 ;
+    ANTENNADIFFAREA 2.7240 ;
+    ANTENNAGATEAREA 0.0000 ;
     PORT
       LAYER Metal4 ;
         RECT  119.28 30.16 120 30.36 ;
     END
   END slot_valid[0]
-  # off the edge
+  # off the edge, gate area off
   PIN ahb_hsel
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.0000 LAYER Metal1 ;
+    ANTENNAPARTIALMETALAREA 2.0160 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.0000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.0000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.0000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via1 ;
+    ANTENNAPARTIALCUTAREA 0.0000 LAYER Via2 ;
+    ANTENNAPARTIALCUTAREA 0.0000 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.0000 LAYER Via4 ;
+    ANTENNADIFFAREA 0.0000 ;
+    ANTENNAGATEAREA 0.3164 ;
     PORT
       LAYER Metal2 ;
         RECT  60.38 40 60.58 40.72 ;
     END
   END ahb_hsel
-  # along the keep-out
+  # along the keep-out, no antenna figures
   PIN rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
