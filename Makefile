@@ -162,12 +162,12 @@ gds: $(FLOW)/6_final.gds
 # must pass on the abstract and must find every fault of the bad case.
 VIEWS := $(FLOW)/views
 VIEW_FILES := meuse_mcr.gds meuse_mcr.lef meuse_mcr_slow.lib meuse_mcr_fast.lib meuse_mcr.v \
-  meuse_mcr_slow.spef meuse_mcr_fast.spef meuse_mcr_func.sdc meuse_mcr_shift.sdc
+  meuse_mcr_slow.spef meuse_mcr_fast.spef meuse_mcr_func.sdc meuse_mcr_shift.sdc meuse_mcr_scan_chains.txt
 LEF_CHECKS := outline keepout chip_layer pin_layer pin_edge supply cover antenna_missing antenna_value
 VIEW_INPUTS := flow/setup.tcl flow/corners.tcl flow/abstract.tcl flow/views.tcl flow/views_sdc.tcl \
   scripts/check_lef.py scripts/compare_views.py constraints/func.sdc constraints/shift.sdc \
   tests/cases/abstract_bad.lef tests/cases/abstract_bad_outline.txt tests/cases/abstract_bad_antenna.txt \
-  scripts/pin_map.py tests/cases/pin_off_edge.lef
+  scripts/pin_map.py tests/cases/pin_off_edge.lef scripts/scan_chains.py
 
 $(FLOW)/views.stamp: FORCE
 	$(call stamp,$(VIEW_INPUTS))
@@ -189,6 +189,8 @@ $(VIEWS)/SHA256SUMS: $(FLOW)/6_final.odb $(FLOW)/6_final.gds $(FLOW)/views.stamp
 	  cp $(FLOW)/6_final_$$corner.spef $(VIEWS)/meuse_mcr_$$corner.spef; \
 	  VIEWS_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/views_$$corner.log; \
 	done
+	python3 scripts/scan_chains.py trace $(VIEWS)/meuse_mcr.v --cells $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  --rtl $(RTL) --sdc constraints/shift.sdc --table $(FLOW)/views_scan_trace.txt --chains $(VIEWS)/meuse_mcr_scan_chains.txt
 	for mode in func shift; do \
 	  VIEWS_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(FLOW)/views_sdc_$$mode.log; \
 	  if grep -E '^\[(WARNING|ERROR)' $(FLOW)/views_sdc_$$mode.log; then \
@@ -257,4 +259,4 @@ signoff: gds views
 	mkdir -p build
 	signoff run signoff/meuse_mcr.toml -D flow=$(FLOW) -j 8 2>&1 | tee build/signoff_full.log
 	$(MAKE) four-state
-	$(MAKE) scan-shift SCAN_ODB=$(FLOW)/6_final.odb
+	$(MAKE) scan-shift SCAN_ODB=$(FLOW)/6_final.odb SCAN_CHAINS=$(VIEWS)/meuse_mcr_scan_chains.txt

@@ -1,10 +1,12 @@
 # FOUR-STATE AND SCAN SHIFT CHECKS
 SCAN_ODB ?= build/flow/3_place.odb
+SCAN_CHAINS ?=
 
 .PHONY: four-state scan-shift
 
 four-state:
 	scripts/four_state.sh
 
-scan-shift: $(SCAN_ODB)
-	scripts/scan_shift.sh --odb $(SCAN_ODB)
+# Without SCAN_CHAINS the chain file is traced from the database's own netlist.
+scan-shift: $(SCAN_ODB) $(SCAN_CHAINS)
+	scripts/scan_shift.sh --odb $(SCAN_ODB) $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS))

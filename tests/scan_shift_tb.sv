@@ -4,6 +4,8 @@ module scan_shift_tb;
 
   localparam int CHAINS = 8;
   localparam int MOST_CYCLES = 4096;
+  localparam int STOPS = 12;            // window of the degree-12 pattern
+  localparam int HCLK_ALONE = 3;        // periods without clk before the stops
 
   // PORTS
   logic         clk = 1'b0;
@@ -53,22 +55,18 @@ module scan_shift_tb;
     .scan_out       (scan_out)
   );
 
-  // SHIFT CLOCKS
-  // Both clocks run at 20 MHz, hclk a quarter period behind clk.
-  initial forever #25 clk = !clk;
-  initial begin
-    #12.5;
-    forever #25 hclk = !hclk;
-  end
-
-  // CHAIN LENGTHS
+  // CHAIN FILE
   int length [CHAINS];
   bit inverted [CHAINS];
+  int clock_of [CHAINS];                // 0 clk, 1 hclk
   int longest = 0;
-  int cycles;
+  int cycles = 0;
+  int first_stop;
 
   initial begin
     int value;
+    int most;
+    most = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       length[chain] = -1;
       if ($value$plusargs($sformatf("length%0d=%%d", chain), value))
@@ -76,59 +74,127 @@ module scan_shift_tb;
       inverted[chain] = 1'b0;
       if ($value$plusargs($sformatf("inverted%0d=%%d", chain), value))
         inverted[chain] = value[0];
-      if (length[chain] > longest)
-        longest = length[chain];
+      clock_of[chain] = -1;
+      if ($value$plusargs($sformatf("clock%0d=%%d", chain), value))
+        clock_of[chain] = value;
+      if (length[chain] > most)
+        most = length[chain];
+      if (clock_of[chain] != 0 && clock_of[chain] != 1) begin
+        $display("SCAN SHIFT FAIL (no clock given for chain %0d)", chain);
+        $finish;
+      end
     end
-    cycles = 2 * longest + 128;
-    if (cycles > MOST_CYCLES) begin
-      $display("SCAN SHIFT FAIL (chain of %0d flip-flops is too long for the testbench)", longest);
+    if (2 * most + 128 + HCLK_ALONE >= MOST_CYCLES) begin
+      $display("SCAN SHIFT FAIL (chain of %0d flip-flops is too long for the testbench)", most);
       $finish;
     end
+    longest = most;
+    first_stop = longest + 16;
+    cycles = 2 * longest + 128;
   end
 
   // PATTERNS
+  // Each chain gets its own phase of a degree-12 maximal-length sequence, in
+  // which every run of 12 bits occurs once per period. Over the STOPS stops
+  // each flip-flop of a chain therefore shows a word that no other flip-flop
+  // of the chain shows, so any two flip-flops listed in each other's places fail.
   bit pattern [CHAINS][MOST_CYCLES];
   logic seen [CHAINS][MOST_CYCLES];
 
   initial begin
-    logic [31:0] state;
+    logic [11:0] state;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      state = 32'h1357_9BDF ^ (chain * 32'h9E37_79B9);
+      state = 12'h001 + 12'(chain * 509);
       for (int cycle = 0; cycle < MOST_CYCLES; cycle++) begin
-        state = state ^ (state << 13);
-        state = state ^ (state >> 17);
-        state = state ^ (state << 5);
         pattern[chain][cycle] = state[0];
+        state = {state[0] ^ state[1] ^ state[4] ^ state[6], state[11:1]};
       end
     end
     for (int chain = 0; chain < CHAINS; chain++)
       scan_in[chain] = pattern[chain][0];
   end
 
+  // SHIFT CLOCKS
+  // Both clocks run at 20 MHz, hclk a quarter period behind clk, and both
+  // stop low between periods when a stop is requested. hclk pulses alone for
+  // HCLK_ALONE periods shortly before the stops, so that a chain listed on
+  // the wrong clock is out of step when its positions are checked.
+  bit stop_request = 1'b0;
+  bit stopped = 1'b0;
+  int periods = 0;
+
+  initial begin
+    wait (cycles > 0);
+    forever begin
+      if (stop_request) begin
+        stopped = 1'b1;
+        wait (!stop_request);
+        stopped = 1'b0;
+      end
+      #12.5 clk = (periods < first_stop - 8 || periods >= first_stop - 8 + HCLK_ALONE);
+      #12.5 hclk = 1'b1;
+      #12.5 clk = 1'b0;
+      #12.5 hclk = 1'b0;
+      periods++;
+    end
+  end
+
   // SHIFT
   // Each chain is sampled and driven at the falling edge of its clock, after
   // its rising edge count has advanced.
-  int clk_edges = 0;
-  int hclk_edges = 0;
-  bit clk_done = 1'b0;
-  bit hclk_done = 1'b0;
+  int edges [2] = '{0, 0};
 
-  always @(negedge clk) begin
-    clk_edges++;
-    for (int chain = 0; chain < 7; chain++) begin
-      seen[chain][clk_edges] = scan_out[chain];
-      scan_in[chain] = pattern[chain][clk_edges];
+  task automatic shifted(input int clock);
+    edges[clock]++;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (clock_of[chain] == clock && edges[clock] < MOST_CYCLES) begin
+        seen[chain][edges[clock]] = scan_out[chain];
+        scan_in[chain] = pattern[chain][edges[clock]];
+      end
     end
-    if (clk_edges == cycles - 1)
-      clk_done = 1'b1;
-  end
+    if (clock == 0 && edges[0] >= first_stop && edges[0] < first_stop + STOPS)
+      stop_request = 1'b1;
+  endtask
 
-  always @(negedge hclk) begin
-    hclk_edges++;
-    seen[7][hclk_edges] = scan_out[7];
-    scan_in[7] = pattern[7][hclk_edges];
-    if (hclk_edges == cycles - 1)
-      hclk_done = 1'b1;
+  always @(negedge clk) shifted(0);
+  always @(negedge hclk) shifted(1);
+
+  // POSITIONS
+  // With the clocks stopped, the flip-flop at position P of a chain holds the
+  // bit shifted in P rising edges ago, inverted by the inverters before its SCD.
+  int position_checks [CHAINS];
+  int wrong_bits [CHAINS];
+  int first_wrong [CHAINS];
+  string first_wrong_name [CHAINS];
+
+  function automatic void check_flop(input int chain, input int position, input bit inversion, input logic q,
+                                     input string name);
+    int index;
+    index = edges[clock_of[chain]] - position;
+    position_checks[chain]++;
+    if (index < 0 || q !== (pattern[chain][index] ^ inversion)) begin
+      if (wrong_bits[chain] == 0) begin
+        first_wrong[chain] = position;
+        first_wrong_name[chain] = name;
+      end
+      wrong_bits[chain]++;
+    end
+  endfunction
+
+  `include "scan_probes.svh"
+
+  bit stops_done = 1'b0;
+
+  initial begin
+    wait (cycles > 0);
+    for (int stop = 0; stop < STOPS; stop++) begin
+      wait (stopped);
+      #5;
+      check_positions();
+      stop_request = 1'b0;
+      wait (!stopped);
+    end
+    stops_done = 1'b1;
   end
 
   // CHECK
@@ -145,12 +211,14 @@ module scan_shift_tb;
 
   initial begin
     wait (cycles > 0);
-    wait (clk_done && hclk_done);
+    wait (stops_done && edges[0] >= cycles && edges[1] >= cycles);
     for (int chain = 0; chain < CHAINS; chain++) begin
       int mismatches;
       int first;
+      bit failed;
       mismatches = 0;
       first = -1;
+      failed = 1'b0;
       if (length[chain] > 0) begin
         for (int edge_count = length[chain]; edge_count < cycles; edge_count++) begin
           if (seen[chain][edge_count] !== (pattern[chain][edge_count - length[chain]] ^ inverted[chain])) begin
@@ -168,15 +236,28 @@ module scan_shift_tb;
         for (int delay = 1; delay < cycles - 64 && found < 0; delay++)
           if (pattern_found(chain, delay))
             found = delay;
-        failed_chains++;
+        failed = 1'b1;
         if (length[chain] > 0)
-          $display("chain %0d: FAIL, %0d of %0d bits wrong after %0d edges, first at edge %0d, pattern found after %0d edges",
+          $display("chain %0d: FAIL at scan_out, %0d of %0d bits wrong after %0d edges, first at edge %0d, pattern found after %0d edges",
                    chain, mismatches, cycles - length[chain], length[chain], first, found);
         else
-          $display("chain %0d: FAIL, no traced length, pattern found after %0d edges", chain, found);
+          $display("chain %0d: FAIL at scan_out, no length, pattern found after %0d edges", chain, found);
       end
+      if (position_checks[chain] != STOPS * length[chain]) begin
+        failed = 1'b1;
+        $display("chain %0d: FAIL at positions, %0d checks at %0d stops for %0d flip-flops",
+                 chain, position_checks[chain], STOPS, length[chain]);
+      end else if (wrong_bits[chain] > 0) begin
+        failed = 1'b1;
+        $display("chain %0d: FAIL at positions, %0d of %0d bits wrong at %0d stops, first at position %0d (%s)",
+                 chain, wrong_bits[chain], position_checks[chain], STOPS, first_wrong[chain], first_wrong_name[chain]);
+      end else begin
+        $display("chain %0d: all %0d flip-flops held the bits of their positions at %0d stops", chain, length[chain], STOPS);
+      end
+      if (failed)
+        failed_chains++;
     end
-    $display("shifted %0d cycles on each clock", cycles);
+    $display("shifted %0d cycles on clk and %0d on hclk", edges[0], edges[1]);
     if (failed_chains == 0)
       $display("SCAN SHIFT PASS");
     else
