@@ -189,8 +189,19 @@ Hold, overflow and DRC count are given once a run reaches the stage that measure
      - 0 DRC markers
      - 1,197,547 (cells and macros)
      - Release 1.0 runs
+   * - O
+     - af70030, flow 0ea60dd from empty to GDS, views and sign-off of the Release 1.0.1 scripts
+     - routed, three repair passes, filled, GDS, views, signed off
+     - +0.008 (sign-off)
+     - 0
+     - 0.050 fast
+     - 0
+     - 0 DRC markers
+     - 1,197,547 (cells and macros)
+     - Release 1.0.1 runs
 
 The records are First placed runs (runs A to E), Placement closure (run F), First routed run (run G), Setup at global route (why run G lost setup at global route) and Second routed pass (runs H and I).
 The sign-off runs on run G are recorded in First full sign-off run, the one on run I in Second full sign-off run, and the one on run J in Sign-off of run J.
 Runs J, K and L, and the tree and global-route trials that led to them, are in Closure pass: run J.
 Runs M1 to M3 and run N are in Closure pass: useful skew and long nets, and the release run on run N in Release 1.0 runs.
+Run O and the build of Release 1.0.1 are in Release 1.0.1 runs.

@@ -37,7 +37,7 @@ Sign-off times the flat block with its own extraction at every corner and 5% OCV
 | LVS clean | passes | sign-off of run N | met |
 | Signals on Metal2 to Metal5, no antenna violation | 0 router and 0 antenna violations | sign-off of run N | met |
 | Coverage 90% of lines and branches | 99.7% and 98.4% | sign-off of run N | met |
-| Mutants (85% of 30, 70% of 20 in control) | 96.7% and 95%, two survivors listed | sign-off of run N | met |
+| Mutants (85% of 30, 70% of 20 in control) | 100% and 95%, one survivor and one mutant set aside by rule, both listed | sign-off of run O | met |
 
 ## Release 1.0
 
@@ -78,13 +78,15 @@ Later RTL changes each need a reason from a report, a review finding or a failin
 Closed:
 - the specification, interface, review table and integration notes
 - the RTL of every unit at full size, frozen, with eight SRAM macros, clock gates and synchronizers behind wrappers
-- the testbench (ten runs, all passing, with the least wait states of every bridge access) and the bit-exact reference model with its case files
+- the testbench (eleven runs, all passing, with the least wait states of every bridge access and restarts at 48 points of the frame) and the bit-exact reference model with its case files
 - every sign-off check on run N, from a clean `make signoff` with no override
 - the flow from synthesis to GDS and the hand-off views, with the keep-out, macro placement, pins, the supply grid, scan flip-flops, eight placement-ordered chains, useful skew at the tree, at global route and after routing, three repair passes after routing on sign-off's own extraction, and a last stage for nets near their limits
-- the four-state Icarus run of the RTL and the scan shift simulation through every chain of the routed netlist
+- the four-state Icarus run of the RTL and the scan shift simulation through every chain of the routed netlist, which checks every flip-flop's position against the chain file of the views
+- antenna figures on every signal pin of the abstract, and the scan chain file with the test protocol in the integration notes
 - review findings C1 to C11 (Meuse-MCR design review), with C2 partly met as below
 
 Open or noted:
+- two mutants (`u_steer.frame_time` without its reset, `u_fft.point_active` stuck at 1) change no port behaviour that the documents define, by our reading and our runs, and stay listed without a proof (Meuse-MCR verification)
 - after routing, three SRAM clock pins arrive 96 to 228 ps after their earliest capture register, against the clock plan, while every read path meets setup and hold (specification, Clock plan)
 - registers that miss setup are clocked up to 1.53 ns late on purpose at the slow corner, so the tree's skew (about 1.8 ns) is not a balance figure (specification, Clock plan)
 - the capture cycle of scan (scan enable low, scan mode high) has no constrained mode, and 38 paths from `hclk` to `clk` would miss hold there if both test clocks pulse on one edge (integration notes)
