@@ -4,7 +4,50 @@ Release 1.0.1 runs
 Release 1.0.1 adds two hand-off items to the views of Release 1.0 and changes no stage up to GDS.
 The abstract gives every signal pin its antenna figures, and ``make views`` writes the scan chains into ``meuse_mcr_scan_chains.txt``, which the scan shift simulation reads.
 The testbench gains ``test=restart``.
-Run O below is the build on which these were developed, and the release build follows it.
+Release 1.0.1 is commit e6963e7.
+Its build, run P, is ``make signoff`` in a clean clone of that commit, in one go, with no override, at eight threads.
+Run O below is the build on which the new views were developed.
+
+Release build, run P
+--------------------
+
+The clone of e6963e7 started with no build folder, so every stage ran from the committed files, from synthesis to sign-off, and the clone never moved to another commit.
+``make signoff`` ended with exit status 0 after 69 minutes 43 seconds.
+
+.. code-block:: text
+
+   global route    slow clk setup_wns_ns -0.251   (gate -0.3, no overflow)
+   margin stage    slow clk setup_wns_ns 0.008   fast clk hold_wns_ns 0.050
+   LEF CHECK PASS build/flow/views/meuse_mcr.lef: 516 pins (514 with antenna figures), 62 obstruction shapes
+   LEF CHECK FAIL tests/cases/abstract_bad.lef: 13 misses in outline, keepout, chip_layer, pin_layer, pin_edge, supply, cover, antenna_value, antenna_missing
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS meuse_mcr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   FOUR-STATE PASS
+   scan_shift: the copy with two flip-flops of chain 0 swapped failed, as it must
+   scan_shift: the copy with chain 7 one flip-flop short failed, as it must
+   SCAN SHIFT PASS
+
+``lock`` was not applicable in the clone, which has no locked limits beside it.
+``signoff run signoff/meuse_mcr.toml -D flow=... -j 8 --release`` on the clone's database, from the project's working checkout, compared them:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  lvs          14 of 14 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS meuse_mcr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It took 10 minutes 43 seconds.
+
+Run P's ``6_final.odb``, ``6_final.def``, ``5_route.odb`` and ``synth.v`` have the same SHA-256 sums as run O's, and so do the netlist, abstract and scan chain views.
+The GDS and SPEF views differ from run O's only in their time stamps, which we checked by comparing the GDS with its BGNLIB and BGNSTR dates blanked and the SPEF by ``diff``.
+Every figure of the release build therefore equals run O's, and run N's as recorded in ``runs/signoff.csv``.
+
+``.ci/run`` passed in a clean clone of e6963e7 with an empty HOME in 4 minutes 46 seconds, while run P shared the machine.
 
 Run O
 -----

@@ -199,6 +199,16 @@ Hold, overflow and DRC count are given once a run reaches the stage that measure
      - 0 DRC markers
      - 1,197,547 (cells and macros)
      - Release 1.0.1 runs
+   * - P
+     - af70030, clean ``make signoff`` of e6963e7 in one go
+     - routed, three repair passes, filled, GDS, views, signed off
+     - +0.008 (sign-off)
+     - 0
+     - 0.050 fast
+     - 0
+     - 0 DRC markers
+     - 1,197,547 (cells and macros)
+     - Release 1.0.1 runs
 
 The records are First placed runs (runs A to E), Placement closure (run F), First routed run (run G), Setup at global route (why run G lost setup at global route) and Second routed pass (runs H and I).
 The sign-off runs on run G are recorded in First full sign-off run, the one on run I in Second full sign-off run, and the one on run J in Sign-off of run J.

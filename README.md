@@ -6,15 +6,16 @@ It is one flat hard macro in IHP SG13G2 at 140.8 MHz, with eight single-port SRA
 
 ![Routed layout of run N](runs/images/routed_run_n.png)
 
-The picture is the routed and filled block of run N, the clean build of Release 1.0, drawn by `scripts/layout_image.py` and reduced to half size.
+The picture is the routed and filled block of run N, the clean build of Release 1.0, drawn by `scripts/layout_image.py` and reduced to half size. The build of Release 1.0.1 gave the same layout.
 The northwest corner is the keep-out for the chip's PLL.
 
-The block is signed off. Its build, run N, is `make signoff` in a clean clone with no override, which went forward between stages to commits that changed only later stages and ended at c9276d1 with SIGNOFF PASS (29 checks passing), the scan shift and the four-state run passing, and `signoff run --release` on the same database passed all 30 checks (run record Release 1.0 runs).
+The block is signed off. Release 1.0.1 is commit e6963e7, and its build, run P, is `make signoff` in a clean clone of that commit, in one go with no override. It ended with SIGNOFF PASS (29 checks passing), the scan shift and the four-state run passing, and `signoff run --release` on the same database passed all 30 checks (run record Release 1.0.1 runs).
 The pending list `signoff/pending` is empty.
 
 ## Targets and results
 
 The figures come from sign-off's recorded run on run N (RTL af70030, flow of commit 1df7e3e), whose figures are in `runs/signoff.csv`, unless the row names another source.
+Run P, the build of Release 1.0.1, gave the same layout and the same figures.
 Sign-off times the flat block with its own extraction at every corner and 5% OCV.
 
 | Target (requirements) | Measured | Source | State |
@@ -39,25 +40,34 @@ Sign-off times the flat block with its own extraction at every corner and 5% OCV
 | Coverage 90% of lines and branches | 99.7% and 98.4% | sign-off of run N | met |
 | Mutants (85% of 30, 70% of 20 in control) | 100% and 95%, one survivor and one mutant set aside by rule, both listed | sign-off of run O | met |
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit c9276d1, and the block it releases is signed off (run record Release 1.0 runs).
+Release 1.0.1 is commit e6963e7 (run record Release 1.0.1 runs).
+It adds antenna figures to every signal pin of the abstract, the scan chain file `meuse_mcr_scan_chains.txt` to the views with a shift simulation that reads it, and `test=restart` to the testbench, and it changes no stage up to GDS.
 
-- `make signoff` in a clean clone ran every stage with no override, through the route gate (global route -0.251 ns against the floor of -0.3 ns), three repair passes after routing and the margin stage, to GDS, the views and sign-off. The clone went forward from 6a7e52d to c9276d1 between stages, each time to a commit that changed only later stages, and make rebuilt from the first stage whose inputs changed. At c9276d1 it ended SIGNOFF PASS with 29 checks passing (`lock` is not applicable in a clone without the lock beside it), and its scan shift and four-state runs passed.
+- `make signoff` in a clean clone of e6963e7 ran every stage from synthesis to the views and sign-off in one go, with no override, in 69 minutes 43 seconds. It ended SIGNOFF PASS with 29 checks passing (`lock` is not applicable in a clone without the lock beside it), and its scan shift and four-state runs passed.
 - `signoff run signoff/meuse_mcr.toml --release` on the same database gave SIGNOFF PASS with 30 checks passing.
-- The hand-off views come from that build (`make views`), and the LEF check passes.
+- The hand-off views come from that build, and the LEF check passes with 514 signal pins carrying antenna figures.
 
-| Figure | Run N |
+Each figure below equals run N's, the build of Release 1.0 (c9276d1), except the shift removal slack, which run N's record does not give.
+Its routed database and DEF have the same checksums as those of run O, a build from empty of the same layout stages, and every figure that `runs/signoff.csv` records from run N came out the same to its last digit.
+
+| Figure | Run P |
 |---|---|
 | Setup, func: slow / typical / fast | +0.008 / +1.853 / +2.246 ns |
 | Hold, func: slow / typical / fast | +0.138 / +0.095 / +0.050 ns |
-| Shift: setup / hold at slow, hold at fast | +34.54 / +0.138 ns, +0.050 ns |
+| Shift at fast: hold / removal | +0.050 / +0.066 ns |
+| Worst clock-pin slew, typical | 118.6 ps |
 | DRC / LVS | 0 markers / clean |
 | Static IR drop VDD / VSS | 0.13% / 0.13% |
 | Power (workload, typical) | 63.2 mW |
 | Die area | 2,066,569 um2 (1760.64 x 1173.76 um) |
 | Utilization, our script at the floorplan / `utilisation_pct` | 53.02% / 59.29% |
 | Cells without buffers and ties / with them | 30,278 / 38,383 |
+
+The mutants check, which draws from the unchanged RTL, caught 30 of 30 in run P (two set aside by its rule) against 29 of 30 in run N, and 19 of 20 in control logic in both.
+
+Release 1.0 is commit c9276d1, whose build, run N, went forward between commits during the build (run record Release 1.0 runs).
 
 ## RTL freeze
 
@@ -115,10 +125,10 @@ make ci
 ```
 
 `make ci` runs `signoff run signoff/meuse_mcr.toml --only lock,design,bench,coverage,mutants`, the four-state run, then the flow through global placement with its constraint, macro and supply checks, the floorplan and scan target check, `signoff run --early` on the placed database, and the scan shift through every chain.
-From a clean checkout with an empty HOME it took 11 minutes 36 seconds on this machine at commit 1df7e3e, with two sign-off runs sharing the machine.
+From a clean checkout with an empty HOME it took 4 minutes 46 seconds on this machine at the release commit e6963e7, while the release build shared the machine.
 `.ci/run` installs what the command needs and calls it.
 Other targets: `make bench` (the testbench runs under Verilator), `make cases` (the reference model and its case files), the flow stages `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make margin`, `make finish`, `make gds` and `make views`, `make utilization ODB=...` and `make band-density ODB=...`.
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views, then runs the whole sign-off, the four-state run and the scan shift through the routed netlist.
-It took about two hours and ten minutes for the clean build of commit 93c34c3 (run M3) on this machine, so it runs outside CI.
+It took 69 minutes 43 seconds for the clean build of Release 1.0.1 (run P) on this machine, so it runs outside CI.
 The routing stage stops before detailed routing while setup at global route is below -0.3 ns or hold below -0.05 ns.
 `make eco` runs the repair after routing in three passes (`ECO_PASSES`), and `make margin` buffers the nets that are still within a tenth of their load or slew limit.
