@@ -101,7 +101,8 @@ Open or noted:
 - registers that miss setup are clocked up to 1.53 ns late on purpose at the slow corner, so the tree's skew (about 1.8 ns) is not a balance figure (specification, Clock plan)
 - the capture cycle of scan (scan enable low, scan mode high) has no constrained mode, and 38 paths from `hclk` to `clk` would miss hold there if both test clocks pulse on one edge (integration notes)
 - hold at the fast corner has +0.050 ns, so the block leaves little for the chip's own clock skew at its ports
-- the scan chain file is in a plain text form of our own, since the installed tools write no ScanDEF for these chains, and no ATPG tool has read it; the abstract's antenna figures have been read back only by OpenROAD, because KLayout ignores `ANTENNA` statements (run record Release 1.0.1 runs)
+- the scan chain file is in a plain text form of our own, since the installed tools write no ScanDEF for these chains, and no ATPG tool has read it (run record Release 1.0.1 runs)
+- the abstract's antenna figures have been read back only by OpenROAD, because KLayout ignores `ANTENNA` statements, and no chip-level antenna check has used them
 
 ## Documents
 
