@@ -23,7 +23,7 @@ Sign-off times the flat block with its own extraction at every corner and 5% OCV
 | Compute clock 140.8 MHz (7.102 ns), setup uncertainty 210 ps, slow corner | setup WNS +0.008 ns, no failing endpoint | sign-off of run N | met |
 | Fabric clock 64 MHz, setup uncertainty 470 ps | +4.457 ns (path group `hclk`, slow corner) | sign-off of run N, timing report | met |
 | Hold 50 ps, slow and fast corners | +0.138 ns slow, +0.095 ns typical, +0.050 ns fast | sign-off of run N | met |
-| Scan shift at 20 MHz on both clocks, every port 10 ns | setup +36.63 ns, recovery +34.54 ns, hold +0.050 ns | sign-off of run N and run P | met |
+| Scan shift at 20 MHz on both clocks, every port 10 ns | setup +36.63 ns, recovery +34.54 ns, hold +0.050 ns | sign-off of run P | met |
 | Port budgets (samples 3.2, time base 3.9, releases 2.8, slots 2.8, AHB 7.8 ns) | `sdc`, `constrained` and `exceptions` pass | sign-off of run N | met |
 | Frame period 352 clocks | 352 | sign-off of run N, `test=workload` | met |
 | Detect latency at most 8 clocks, always the same | 8, spread 0, and the run passes on the routed netlist | sign-off of run N, `test=workload` | met |
