@@ -2,8 +2,23 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 TAPS ?= 8
+
+# FLOW SETTINGS
+# SETTINGS names the flow's settings for synthesis, the clock tree, useful
+# skew and power recovery (Meuse-MCR specification, Flow settings): 1.0.1
+# builds release 1.0.1's layout, 1.1 the settings of release 1.1. Each has
+# a build folder of its own, and every stamp names the settings, so that a
+# stage built with one is never taken for the other.
+SETTINGS ?= 1.0.1
+ifeq ($(SETTINGS),1.0.1)
 FLOW ?= build/flow
+else ifeq ($(SETTINGS),1.1)
+FLOW ?= build/flow_1.1
+else
+$(error SETTINGS is 1.0.1 or 1.1, not $(SETTINGS))
+endif
 export FLOW_DIR := $(FLOW)
+export FLOW_SETTINGS := $(SETTINGS)
 OPENROAD := openroad -no_init -exit
 RTL := $(sort $(wildcard rtl/*.sv))
 
@@ -12,20 +27,20 @@ RTL := $(sort $(wildcard rtl/*.sv))
 # differ, so that touching a file without changing it rebuilds nothing.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(2)"; sha256sum $(1); } > $@.new
+	@{ echo "SETTINGS=$(SETTINGS) $(2)"; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 .PHONY: synth synth-study floorplan global-place place ci-flow utilization band-density signoff-function ci signoff FORCE
 
 # SYNTHESIS
-SYNTH_DIR := $(if $(filter 8,$(TAPS)),$(FLOW),build/synth_taps$(TAPS))
-SYNTH_INPUTS := $(RTL) flow/setup.tcl flow/synth.tcl flow/abc.script
+SYNTH_DIR := $(if $(filter 8,$(TAPS)),$(FLOW),build/synth_taps$(TAPS)_$(SETTINGS))
+SYNTH_INPUTS := $(RTL) flow/setup.tcl flow/synth.tcl flow/abc.script flow/abc_1.1.script
 
 synth: $(SYNTH_DIR)/synth.v
 
 $(SYNTH_DIR)/synth.stamp: FORCE
-	$(call stamp,$(SYNTH_INPUTS),TAPS=$(TAPS))
+	$(call stamp,$(SYNTH_INPUTS),TAPS=$(TAPS) SYNTH_ADDER=$(SYNTH_ADDER) SYNTH_WIRE_ALLOWANCE_PS=$(SYNTH_WIRE_ALLOWANCE_PS))
 
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.stamp
 	TAPS=$(TAPS) SYNTH_OUT=$(SYNTH_DIR) yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl > /dev/null
@@ -77,7 +92,7 @@ $(FLOW)/3_place.odb: $(FLOW)/3_1_global.odb $(FLOW)/place.stamp
 global-place: $(FLOW)/3_1_global.odb
 place: $(FLOW)/3_place.odb
 
-.PHONY: cts route finish gds views clock-report
+.PHONY: cts route finish gds views clock-report cell-census
 
 # CLOCK TREE
 # The tree is built in one session and repaired in the next, which reads the
@@ -216,12 +231,15 @@ views: $(VIEWS)/SHA256SUMS
 CLOCK_ODB ?= $(FLOW)/4_cts.odb
 clock-report:
 	for corner in slow typ fast; do \
-	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl 2>&1 | grep -A20 '^clock '; \
+	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl 2>&1 | grep -A30 '^clock '; \
 	done
 
 ODB ?= $(FLOW)/3_place.odb
 utilization:
 	UTILIZATION_ODB=$(ODB) $(OPENROAD) flow/utilization.tcl 2>&1 | grep '^utilization'
+
+cell-census:
+	CENSUS_ODB=$(ODB) $(OPENROAD) flow/cell_census.tcl 2>&1 | sed -n '/^kind/,$$p'
 
 band-density:
 	BAND_ODB=$(ODB) $(OPENROAD) flow/band_density.tcl 2>&1 | grep '^fft band'
@@ -248,9 +266,13 @@ signoff-function:
 	signoff run signoff/meuse_mcr.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function 2>&1 | tee build/signoff_function.log
 
 # The scan chains are stitched at global placement, so CI shifts through the
-# globally placed database.
-ci: signoff-function four-state ci-flow
-	$(MAKE) scan-shift SCAN_ODB=$(FLOW)/3_1_global.odb
+# globally placed database. Until release 1.1 the flow checks run with both
+# settings, each in its own build folder.
+ci: signoff-function four-state
+	$(MAKE) ci-flow SETTINGS=1.0.1 FLOW=build/flow
+	$(MAKE) scan-shift SETTINGS=1.0.1 FLOW=build/flow SCAN_ODB=build/flow/3_1_global.odb
+	$(MAKE) ci-flow SETTINGS=1.1 FLOW=build/flow_1.1
+	$(MAKE) scan-shift SETTINGS=1.1 FLOW=build/flow_1.1 SCAN_ODB=build/flow_1.1/3_1_global.odb
 
 # FULL SIGN-OFF
 # From a clean checkout this rebuilds every stage to GDS and the views, then

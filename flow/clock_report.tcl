@@ -25,12 +25,14 @@ puts $report [format "%-6s %-6s %7s %9s %9s %9s %9s %9s" clock corner sinks min_
 foreach clock {clk hclk} {
   set arrivals {}
   set slews {}
+  set names {}
   foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
     if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
       continue
     }
     lappend arrivals [late_arrival $pin]
     lappend slews [get_property $pin slew_max_rise]
+    lappend names [get_full_name $pin]
   }
   if {[llength $arrivals] == 0} {
     error "clock report: no register on $clock"
@@ -40,6 +42,19 @@ foreach clock {clk hclk} {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set mean_of($clock) $mean
   puts $report [format "%-6s %-6s %7d %9.3f %9.3f %9.3f %9.3f %9.1f" $clock $corner [llength $arrivals] $low $mean $high [expr {$high - $low}] [expr {1000.0 * [tcl::mathfunc::max {*}$slews]}]]
+  # The clock pins that set the minimum, the maximum and the worst slew.
+  set extremes($clock) [list \
+    earliest [lindex $names [lsearch -exact -real $arrivals $low]] $low \
+    latest [lindex $names [lsearch -exact -real $arrivals $high]] $high \
+    slew [lindex $names [lsearch -exact -real $slews [tcl::mathfunc::max {*}$slews]]] [expr {1000.0 * [tcl::mathfunc::max {*}$slews]}]]
+}
+
+puts $report ""
+puts $report [format "%-6s %-9s %-58s %9s" clock extreme clock_pin value]
+foreach clock {clk hclk} {
+  foreach {kind pin value} $extremes($clock) {
+    puts $report [format "%-6s %-9s %-58s %9.3f" $clock $kind $pin $value]
+  }
 }
 
 # Every macro is on clk. The clock plan wants each SRAM clock pin no later

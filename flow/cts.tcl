@@ -37,10 +37,21 @@ puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 # default rule: with the builder's double-spacing rule on 178 nets, global
 # routing gave a clock gate's output net 0.127 pF where placement estimated
 # 0.029 pF, and its registers 0.6 ns more insertion delay (run J).
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 8 \
-  -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+if {$settings eq "1.1"} {
+  # Release 1.1 sizes the tree's buffers for their loads (Meuse-MCR
+  # specification, Clock tree): a buf_2 leaf for a cluster of at most 8
+  # clock pins within the cluster diameter, buf_4 inside the tree, and a
+  # buf_8 only at the root, which drives the top of both trees.
+  clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -tree_buf $cts_tree_buffer \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
+    -sink_clustering_buffer $cts_leaf_buffer \
+    -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+} else {
+  set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size 8 \
+    -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+}
 
 # CLOCK GATES AT THEIR BRANCHES
 # A clock gate has a drive strength of 1, and the placer puts it by its

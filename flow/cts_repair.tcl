@@ -6,6 +6,7 @@ source [file dirname [info script]]/corners.tcl
 # builder has already estimated parasitics.
 load_routed_stage $build_dir/4_1_cts.odb
 set_dont_use $dont_use_cells
+tighten_repair_slew
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
@@ -150,8 +151,25 @@ report_stage_timing $reports/4_cts_after_skew.txt
 # USEFUL SKEW
 # Registers that miss setup borrow from the paths that they launch, as far
 # as their D pins' hold allows (useful_skew in corners.tcl). The target of
-# 0.3 ns covers the loss from the tree to global route.
-useful_skew cts 0.3 0.1 6 {estimate_parasitics -placement}
+# 0.3 ns covers the loss from the tree to global route. At 1.1 the datapath
+# is repaired first, and only registers that still miss setup after that
+# repair are delayed, within the settings' limit on skew buffers.
+if {$settings eq "1.1"} {
+  repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 20
+  detailed_placement
+  estimate_parasitics -placement
+  remove_rebuffers chains
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 20 -skip_buffering
+  detailed_placement
+  estimate_parasitics -placement
+  report_stage_timing $reports/4_cts_after_datapath_repair.txt
+  report_checks -path_delay max -group_path_count 20 -digits 3 > $reports/4_cts_datapath_setup.rpt
+  useful_skew cts $useful_skew_target(cts) 0.1 6 {estimate_parasitics -placement}
+} else {
+  useful_skew cts 0.3 0.1 6 {estimate_parasitics -placement}
+}
 detailed_placement
 estimate_parasitics -placement
 report_stage_timing $reports/4_cts_after_useful_skew.txt
@@ -182,6 +200,23 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 20 -skip_buffering
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# POWER RECOVERY
+# At 1.1, cells on paths with slack to spare are sized down at the slow
+# corner. Recovery checks neither slew nor capacitance, so repair_design and
+# setup repair follow, and the setup margin of the stages above is kept.
+if {$settings eq "1.1" && $recover_power_percent > 0} {
+  report_stage_timing $reports/4_cts_before_recovery.txt
+  repair_timing -recover_power $recover_power_percent -setup_margin $recover_power_margin
+  estimate_parasitics -placement
+  repair_design
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -repair_tns 20 -skip_buffering
+  repair_hold 0.05
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
 
 write_db $build_dir/4_cts.odb
 

@@ -2,6 +2,7 @@ source [file dirname [info script]]/corners.tcl
 
 load_routed_stage $build_dir/5_route.odb
 set_dont_use $dont_use_cells
+tighten_repair_slew
 set reports $build_dir/reports
 file mkdir $reports
 set block [ord::get_db_block]
@@ -126,7 +127,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   buffer_long_nets eco$pass $reports/5_2_eco_long_nets_$pass.rpt
   repair_design -slew_margin 20 -cap_margin 20
   if {$pass < $passes} {
-    useful_skew eco$pass 0.05 0.05 6 {}
+    useful_skew eco$pass [expr {$settings eq "1.1" ? $useful_skew_target(eco) : 0.05}] 0.05 6 {}
   }
   repair_timing -setup -setup_margin $setup_margin
   repair_hold $hold_margin

@@ -2,6 +2,7 @@ source [file dirname [info script]]/setup.tcl
 
 load_stage $build_dir/3_1_global.odb
 set_dont_use $dont_use_cells
+tighten_repair_slew
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR

@@ -2,6 +2,7 @@ source [file dirname [info script]]/corners.tcl
 
 load_routed_stage $build_dir/4_cts.odb
 set_dont_use $dont_use_cells
+tighten_repair_slew
 set reports $build_dir/reports
 file mkdir $reports
 
@@ -56,8 +57,16 @@ buffer_long_nets grt $reports/5_1_grt_long_nets.rpt
 array set layer_fit [array get timing_fit]
 read_wire_rc {slow fast}
 estimate_parasitics -global_routing
-useful_skew grt 0.1 0.1 4 {estimate_parasitics -global_routing}
-repair_timing -setup -setup_margin 0.05 -repair_tns 20 -skip_buffering
+if {$settings eq "1.1"} {
+  # At 1.1 the datapath is repaired first, and only registers that still
+  # miss setup are delayed.
+  repair_timing -setup -setup_margin 0.05 -repair_tns 20 -skip_buffering
+  useful_skew grt $useful_skew_target(grt) 0.1 4 {estimate_parasitics -global_routing}
+  repair_timing -setup -setup_margin 0.05 -repair_tns 20 -skip_buffering
+} else {
+  useful_skew grt 0.1 0.1 4 {estimate_parasitics -global_routing}
+  repair_timing -setup -setup_margin 0.05 -repair_tns 20 -skip_buffering
+}
 repair_hold 0.03
 global_route -start_incremental
 detailed_placement

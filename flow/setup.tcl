@@ -55,8 +55,56 @@ set scan_twin {
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 
+# FLOW SETTINGS
+# The settings of release 1.0.1 or of release 1.1 (Meuse-MCR specification,
+# Flow settings), from FLOW_SETTINGS, which make sets from SETTINGS.
+set settings [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "1.0.1"}]
+if {$settings ni {1.0.1 1.1}} {
+  error "settings: FLOW_SETTINGS is 1.0.1 or 1.1, not $settings"
+}
+
 # SYNTHESIS
 set clk_period_ps 7102
+
+# ABC's delay target at 1.1 is the period less the setup uncertainty, the
+# clock-to-output and setup times of the scan flip-flop at the slow corner,
+# and an allowance for the wires that ABC does not see (Meuse-MCR
+# specification, Flow settings). Release 1.0.1's script reads no target.
+set setup_uncertainty_ps 210
+set flop_clock_to_output_ps 373
+set flop_setup_ps 332
+set wire_allowance_ps 600
+set synth_delay_target_ps [expr {$clk_period_ps - $setup_uncertainty_ps - $flop_clock_to_output_ps - $flop_setup_ps - $wire_allowance_ps}]
+set synth_adder [expr {$settings eq "1.1" ? "sklansky" : "brent-kung"}]
+if {[info exists ::env(SYNTH_ADDER)]} {
+  set synth_adder $::env(SYNTH_ADDER)
+}
+if {[info exists ::env(SYNTH_WIRE_ALLOWANCE_PS)]} {
+  set wire_allowance_ps $::env(SYNTH_WIRE_ALLOWANCE_PS)
+  set synth_delay_target_ps [expr {$clk_period_ps - $setup_uncertainty_ps - $flop_clock_to_output_ps - $flop_setup_ps - $wire_allowance_ps}]
+}
+
+# CLOCK TREE AT 1.1 (Meuse-MCR specification, Clock tree)
+set cts_leaf_buffer sg13g2_buf_2
+set cts_tree_buffer sg13g2_buf_8
+set cts_root_buffer sg13g2_buf_8
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+
+# USEFUL SKEW AND POWER RECOVERY AT 1.1 (Meuse-MCR specification, Flow settings)
+# Release 1.0.1 delays registers at 0.3, 0.1 and 0.05 ns of setup slack
+# with no limit on the buffers.
+array set useful_skew_target {cts 0.05 grt 0.05 eco 0.05}
+# At 1.1 the datapath repair after the tree keeps the 0.3 ns that release
+# 1.0.1's skew target kept for the loss from the tree to global route.
+set cts_setup_margin 0.3
+set useful_skew_limit [expr {$settings eq "1.1" ? 150 : -1}]
+# Skew buffers that may be in the block when each stage's step ends, so that
+# some are left for the repair after routing, which sees the extracted wires.
+array set useful_skew_stage_limit {cts 20 grt 90 eco 150}
+set recover_power_percent 0
+set recover_power_margin 0.15
 
 # FLOORPLAN
 set target_utilization 0.53
@@ -77,6 +125,10 @@ set pin_layer_vertical Metal2
 # PLACEMENT
 set place_density 0.62
 set thread_count 8
+# A study run beside others may pin fewer; every recorded build uses 8.
+if {[info exists ::env(FLOW_THREADS)]} {
+  set thread_count $::env(FLOW_THREADS)
+}
 
 # OPENROAD SESSION
 proc read_physical_views {} {
@@ -127,6 +179,26 @@ proc load_stage {odb} {
 # -0.802 ns, so 0.8 keeps a little pessimism.
 array set rc_scale {slow 1.11 typ 1.0 fast 0.89}
 array set layer_fit {resistance 0.8 capacitance 0.8}
+# At 1.1 the layer values are the platform's, without the 0.8 fit: on the
+# first 1.1 build, global routing read -0.252 ns where the extracted routed
+# wires read -2.820 ns, and a net that ran round an SRAM read 104 fF at
+# global route and 223 fF extracted (Meuse-MCR specification, Flow settings).
+if {$settings eq "1.1"} {
+  array set layer_fit {resistance 1.0 capacitance 1.0}
+}
+
+# At 1.1 repair holds every net to a tighter transition than the Liberty's
+# 2.507 ns, so that a weak driver on a long net gets a buffer or a larger
+# size before setup repair sees the path (Meuse-MCR specification, Flow
+# settings).
+set repair_max_transition [expr {$settings eq "1.1" ? 0.75 : ""}]
+proc tighten_repair_slew {} {
+  if {$::repair_max_transition ne ""} {
+    set_max_transition $::repair_max_transition [current_design]
+    puts "repair: transition limit $::repair_max_transition ns"
+  }
+}
+
 set via_resistance {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 proc read_wire_rc {{corners {}}} {

@@ -27,7 +27,13 @@ if {$hierarchical} {
 } else {
   synth -top $design -flatten -booth -run :fine
 }
-synth -top $design -run fine:check
+# At 1.1 a parallel-prefix map may replace the default Brent-Kung carry
+# network of the adders, the products' final adders among them.
+set adder_map {}
+if {$settings eq "1.1" && $synth_adder ne "brent-kung"} {
+  set adder_map [list -extra-map +/choices/$synth_adder.v]
+}
+synth -top $design -run fine:check {*}$adder_map
 opt -purge
 
 # Flip-flops take the names of their registers, which the scan stitching and
@@ -48,8 +54,26 @@ puts $constraints "set_load 6.0"
 close $constraints
 
 # The ABC script maps for delay, because the default script leaves the
-# products about a nanosecond slower on this kit.
-abc -script $flow_dir/abc.script -liberty $stdcell_lib(slow) {*}$dont_use -D $clk_period_ps -constr $out/abc.constr
+# products about a nanosecond slower on this kit. Release 1.0.1's script
+# holds no {D}, so its -D never reached ABC, and its sizing commands read the
+# Liberty's wire-load model. At 1.1 the script is passed inline, so that the
+# abc command puts the delay target in place of {D} and ABC's log shows each
+# command as it runs.
+if {$settings eq "1.1"} {
+  set script_file [open $flow_dir/abc_1.1.script]
+  set commands {}
+  foreach line [split [read $script_file] \n] {
+    set line [string trim [regsub {#.*$} $line {}]]
+    if {$line ne ""} {
+      lappend commands [string map {" " ","} $line]
+    }
+  }
+  close $script_file
+  puts "synthesis: ABC delay target $synth_delay_target_ps ps, adders $synth_adder"
+  abc -script +[join $commands {;}] -liberty $stdcell_lib(slow) {*}$dont_use -D $synth_delay_target_ps -constr $out/abc.constr
+} else {
+  abc -script $flow_dir/abc.script -liberty $stdcell_lib(slow) {*}$dont_use -D $clk_period_ps -constr $out/abc.constr
+}
 setundef -zero
 splitnets
 opt_clean -purge

@@ -1,5 +1,5 @@
 # FOUR-STATE AND SCAN SHIFT CHECKS
-SCAN_ODB ?= build/flow/3_place.odb
+SCAN_ODB ?= $(FLOW)/3_place.odb
 SCAN_CHAINS ?=
 
 .PHONY: four-state scan-shift
@@ -9,4 +9,4 @@ four-state:
 
 # Without SCAN_CHAINS the chain file is traced from the database's own netlist.
 scan-shift: $(SCAN_ODB) $(SCAN_CHAINS)
-	scripts/scan_shift.sh --odb $(SCAN_ODB) $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS))
+	scripts/scan_shift.sh --odb $(SCAN_ODB) --build build/checks/scan_$(SETTINGS) $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS))

@@ -101,3 +101,24 @@ scheme = "qualified"
 from = ["bridge_read_data"]
 to = ["ahb_hrdata"]
 reason = "read data held in a clk register while the acknowledge toggle crosses; the slave selects it only after the synchronized acknowledge"
+
+# RELEASE 1.1 TARGETS
+# Power on the sustained workload (test=workload) at the typical corner, and
+# the setup and hold slack that release 1.1 keeps at the slow and fast
+# corners (Meuse-MCR specification, Flow settings). These are the project's
+# own targets and are not locked.
+[[goal]]
+figure = "power_mw"
+max = 53.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 12.0
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.05
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.05
