@@ -5,17 +5,17 @@ TAPS ?= 8
 
 # FLOW SETTINGS
 # SETTINGS names the flow's settings for synthesis, the clock tree, useful
-# skew and power recovery (Meuse-MCR specification, Flow settings): 1.0.1
-# builds release 1.0.1's layout, 1.1 the settings of release 1.1. Each has
-# a build folder of its own, and every stamp names the settings, so that a
-# stage built with one is never taken for the other.
-SETTINGS ?= 1.0.1
-ifeq ($(SETTINGS),1.0.1)
+# skew and repair (Meuse-MCR specification, Flow settings): 1.1, the
+# default, builds release 1.1's layout, and 1.0.1 the settings of release
+# 1.0.1. Each has a build folder of its own, and every stamp names the
+# settings, so that a stage built with one is never taken for the other.
+SETTINGS ?= 1.1
+ifeq ($(SETTINGS),1.1)
 FLOW ?= build/flow
-else ifeq ($(SETTINGS),1.1)
-FLOW ?= build/flow_1.1
+else ifeq ($(SETTINGS),1.0.1)
+FLOW ?= build/flow_1.0.1
 else
-$(error SETTINGS is 1.0.1 or 1.1, not $(SETTINGS))
+$(error SETTINGS is 1.1 or 1.0.1, not $(SETTINGS))
 endif
 export FLOW_DIR := $(FLOW)
 export FLOW_SETTINGS := $(SETTINGS)
@@ -266,13 +266,13 @@ signoff-function:
 	signoff run signoff/meuse_mcr.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function 2>&1 | tee build/signoff_function.log
 
 # The scan chains are stitched at global placement, so CI shifts through the
-# globally placed database. Until release 1.1 the flow checks run with both
-# settings, each in its own build folder.
+# globally placed database. The flow checks run with both settings, each in
+# its own build folder.
 ci: signoff-function four-state
-	$(MAKE) ci-flow SETTINGS=1.0.1 FLOW=build/flow
-	$(MAKE) scan-shift SETTINGS=1.0.1 FLOW=build/flow SCAN_ODB=build/flow/3_1_global.odb
-	$(MAKE) ci-flow SETTINGS=1.1 FLOW=build/flow_1.1
-	$(MAKE) scan-shift SETTINGS=1.1 FLOW=build/flow_1.1 SCAN_ODB=build/flow_1.1/3_1_global.odb
+	$(MAKE) ci-flow SETTINGS=1.1 FLOW=build/flow
+	$(MAKE) scan-shift SETTINGS=1.1 FLOW=build/flow SCAN_ODB=build/flow/3_1_global.odb
+	$(MAKE) ci-flow SETTINGS=1.0.1 FLOW=build/flow_1.0.1
+	$(MAKE) scan-shift SETTINGS=1.0.1 FLOW=build/flow_1.0.1 SCAN_ODB=build/flow_1.0.1/3_1_global.odb
 
 # FULL SIGN-OFF
 # From a clean checkout this rebuilds every stage to GDS and the views, then

@@ -271,3 +271,50 @@ The results name run J (routed from the flow of commit 93af772), run K (the same
      - Every figure that sign-off measures is quoted from sign-off, with its run.
      - the README
      - met: the README quotes every figure that sign-off measures from the sign-off of run J, the fabric clock from its timing report
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan to lower the block's power with the RTL frozen was reviewed before its first build.
+Each finding is covered by a check in the flow or by a run of the Release 1.1 record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 25 22 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - P1
+     - Synthesis passed ``-D`` to ABC, but the script held no ``{D}`` and was read from a file, so no delay target ever reached ABC, and its sizing commands read the Liberty's wire-load model.
+     - high
+     - At 1.1 the script is passed inline, so that the ``abc`` command puts the target in place of ``{D}``, and the target is derived in the specification (Flow settings).
+     - ABC's own log in ``synth.log``, which echoes ``map -B 0.9 -D 5587``, ``upsize -D 5587`` and ``dnsize -D 5587``
+     - met: the log of every 1.1 synthesis shows the target, and ABC's final estimate is 5,424 ps on the first 1.1 netlist
+   * - P2
+     - Power moves far more than the 2% that ``record`` allows, so a release built before the recorded figures were renewed would fail ``record``.
+     - high
+     - The candidate is built and ``signoff run --record`` renews ``runs/signoff.csv`` in the release commit, and only then is the release built from a clean checkout of that commit.
+     - the release procedure in the run record Release 1.1 runs
+     - RESULT_P2
+   * - P3
+     - A sharper reset distribution would take removal margin from ``shift`` (+0.066 ns at fast in release 1.0.1).
+     - medium
+     - The reset distribution is left to the flow's repair as before, and power recovery, which turned its buffers into delay cells, is not used.
+     - sign-off's ``shift`` hold and removal slack at the fast corner on the candidate and on the release build
+     - RESULT_P3
+   * - P4
+     - The clock targets named skew and mean arrival without saying over which registers, so the deliberately delayed registers could be left out.
+     - medium
+     - The project's clock report takes both over every register of the clock and names the registers that set the minimum, the maximum and the worst slew.
+     - ``flow/clock_report.tcl`` on the final database of each build
+     - met: every clock report of the 1.1 builds names its extremes
+   * - P5
+     - One build folder for both settings would let a stage built with one set be taken for the other.
+     - medium
+     - ``SETTINGS`` selects a build folder of its own, and every stamp names the settings; CI runs the flow checks with both.
+     - CI (``make ci``), and the check that ``SETTINGS=1.0.1`` gives release 1.0.1's synthesized netlist and globally placed database byte for byte
+     - met: the netlist and ``3_1_global.odb`` have the SHA-256 of release 1.0.1's build, and CI passed with both settings in 7 min 10 s

@@ -686,6 +686,78 @@ Eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) are stitched in placement ord
 No chain mixes clocks or ends on a synchronizer's first stage.
 Register groups with a load enable are clocked through ``mcr_clock_gate`` (67 gates), whose test enable is ``scan_en``.
 
+Flow settings
+-------------
+
+The flow builds the block with one of two sets of settings, which ``make SETTINGS=NAME`` selects: ``1.0.1``, the settings of release 1.0.1, and ``1.1``, the settings of release 1.1, which lower the block's power.
+Each set has a build folder of its own (``build/flow`` for the default, ``build/flow_1.1`` for the other), and every stage's stamp names the set, so that a stage built with one set is never taken for the other.
+Both sets build from the same RTL with the same outline, keep-out, pin positions and macro placement, so the latencies (8 and 380 clocks) do not depend on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 26 34
+
+   * - Setting
+     - 1.0.1
+     - 1.1
+     - Reason for 1.1
+   * - ABC delay target
+     - none: the script holds no ``{D}``, so ``-D`` never reaches ABC
+     - 5,587 ps
+     - the period (7,102 ps) less the setup uncertainty (210 ps), the clock-to-output (373 ps) and setup (332 ps) times of ``sg13g2_sdfrbpq_1`` at the slow corner, and 600 ps for the wires, which ABC does not see; the placed paths of the first 1.1 netlist ran about 0.7 ns longer than ABC's own estimate
+   * - ABC sizing
+     - ``buffer``, ``upsize`` and ``dnsize`` on the Liberty's wire-load model (``50k``)
+     - ``buffer``, ``upsize`` and ``dnsize`` to the delay target, without wire loads
+     - the wire-load model gave ABC a path of 178 ns before buffering; placement repair sizes for the real wires
+   * - Adders, the products' final adders among them
+     - Brent-Kung (the default ``$lcu`` map)
+     - Sklansky (``+/choices/sklansky.v``)
+     - at placement with ideal clocks the products' final adders were the worst paths: slow-corner setup -0.798 ns with Brent-Kung, -0.617 ns with Han-Carlson, -0.008 ns with Sklansky and +0.077 ns with Kogge-Stone; Kogge-Stone's wires raised the starting utilization to 53.53%, outside the 53% that the outline was sized for, and Sklansky's gave 53.05%
+   * - Clock tree leaf buffer
+     - ``sg13g2_buf_16``
+     - ``sg13g2_buf_2``, at most 8 sinks within 60 um
+     - 8 clock pins of 2.94 fF and about 120 um of leaf wire at 0.145 fF per um come to about 41 fF, and a ``buf_2`` drives 69 fF within 150 ps at the typical corner; a ``buf_16`` takes 17 fF at its input and about four times a ``buf_4``'s internal energy per edge
+   * - Clock tree inner and root buffers
+     - ``sg13g2_buf_16``
+     - ``sg13g2_buf_8`` at branch points, on wire segments and at the root, 200 um apart
+     - a segment of 200 um is 29 fF, and its wire delay (under 10 ps) is small beside the buffer's, so the spacing follows the buffer's drive, not the wire's RC; a ``buf_8`` drives two or four branches with under 150 ps of slew, and gave 0.1 ns less insertion delay than ``buf_4`` branch points for 0.5 mW more (tree study, run record Release 1.1 runs)
+   * - Fanout splits and far-register buffers after the tree
+     - the driver's master (``buf_16``)
+     - the driver's master (``buf_2`` at a leaf, ``buf_8`` inside the tree)
+     - a split keeps the sizes of the net that it splits
+   * - Useful skew
+     - targets 0.3 ns after the tree, 0.1 ns at global route and 0.05 ns after routing, before each stage's datapath repair
+     - the same targets less 0.25 ns after the tree, and only on registers that still miss setup after each stage's datapath repair
+     - each skew buffer draws clock power on every edge, and release 1.0.1 closed setup with 1,301 of them; a limit of 150 (run U) or 600 (run V) left setup at -0.796 and -0.162 ns, so 1.1 sets none
+   * - SRAM clock pins
+     - on a register leaf, moved up the tree while they arrive after their earliest capture register
+     - the same, through a ``buf_8`` of their own at the leaf's driver, which moves up the tree in their place
+     - a ``buf_2`` leaf carried 171 fF to FFT memory 0 with 746 ps of slew at the slow corner, and the memory took 5.84 ns from clock to output (run U)
+   * - Setup margin of the datapath repair after the tree
+     - 0.05 ns
+     - 0.3 ns
+     - the 0.3 ns that release 1.0.1's skew target kept for the loss from the tree to global route
+   * - Layer values at global route and in the repair after routing
+     - the platform's, times 0.8
+     - the platform's
+     - in the first 1.1 build global routing read -0.252 ns where the extracted routed wires read -2.820 ns, and a net that ran round an SRAM read 104 fF at global route and 223 fF extracted
+   * - Transition limit of repair
+     - the Liberty's 2.507 ns
+     - 0.75 ns, at placement, after the tree, at global route and after routing
+     - in the first 1.1 build the worst routed paths ran through weak drivers on long nets with 1.5 to 2.2 ns of slew, which the Liberty's limit allows
+   * - ``hclk`` tree root in the margin stage
+     - as built
+     - delay cells (``sg13g2_dlygate4sd1_1``) until ``hclk``'s mean register arrival is within 0.3 ns of ``clk``'s at the slow corner
+     - in ``shift`` both clocks come from one source, and ``ahb_hresetn``, which counts from ``hclk``, released eight bridge registers on ``clk`` 0.72 ns too early for removal at the slow corner (run W); every ``hclk`` path gains the same delay, and the paths between the clocks in ``func`` are bounded without clock latency
+   * - Hold margin of the margin stage
+     - 0.05 ns
+     - 0.085 ns
+     - sign-off read run W's fast-corner hold at +0.043 ns after a repair to 0.05 ns, and a repair to 0.065 ns came out 15 ps under its margin once extracted
+   * - Power recovery (``repair_timing -recover_power``)
+     - none
+     - none
+     - tried after the tree and not kept: it resized 674 cells for 0.4 mW of estimated power, took the slow-corner setup slack from +0.051 to +0.031 ns, and turned buffers of the reset distribution into ``sg13g2_dlygate4sd3_1`` cells, 1.4 ns each once routed
+
 Floorplan
 ---------
 

@@ -328,24 +328,6 @@ proc useful_skew {tag target hold_floor rounds estimate} {
   set step_hold 0.10
   set skip [port_registers]
   puts "useful skew: [dict size $skip] registers on port paths keep the tree's arrival"
-  # Where the settings limit the skew buffers, those already in the block
-  # count against the limit.
-  set room -1
-  set skew_limit $::useful_skew_limit
-  set stage [regsub {[0-9]+$} $tag {}]
-  if {$skew_limit >= 0 && [info exists ::useful_skew_stage_limit($stage)]} {
-    set skew_limit [expr {min($skew_limit, $::useful_skew_stage_limit($stage))}]
-  }
-  if {$skew_limit >= 0} {
-    set present 0
-    foreach inst [$block getInsts] {
-      if {[string match skew_* [$inst getName]]} {
-        incr present
-      }
-    }
-    set room [expr {$skew_limit - $present}]
-    puts "useful skew: $present skew buffers in the block, room for [expr {max($room, 0)}]"
-  }
   set delayed [dict create]
   set added 0
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -404,10 +386,6 @@ proc useful_skew {tag target hold_floor rounds estimate} {
       break
     }
     dict for {net_name iterms} $groups {
-      if {$room >= 0 && $added >= $room} {
-        puts "useful skew: the limit of $skew_limit skew buffers is reached"
-        break
-      }
       set driver ""
       foreach iterm [[$block findNet $net_name] getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -433,9 +411,6 @@ proc useful_skew {tag target hold_floor rounds estimate} {
     eval $estimate
     puts [format "useful skew: round %d delays %d registers with %d buffers, setup WNS %.3f ns" \
       $round $picked [dict size $groups] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-    if {$room >= 0 && $added >= $room} {
-      break
-    }
   }
   puts "useful skew: $added buffers, [dict size $delayed] registers delayed"
   return $added

@@ -14,6 +14,35 @@ set reports $build_dir/reports
 file mkdir $reports
 report_stage_timing $reports/4_cts_before_repair.txt
 
+# MACRO CLOCK BUFFERS
+# At 1.1 a leaf is a buf_2, which drives the wire to an SRAM clock pin
+# slowly: in run U one leaf carried 171 fF to FFT memory 0 with 746 ps of
+# slew at the slow corner, and the memory's access time grew with it. Each
+# SRAM clock pin therefore gets a tree buffer of its own at its leaf's driver.
+if {$settings eq "1.1"} {
+  set macro_buffers 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clock_iterm [$inst findITerm A_CLK]
+    set net [$clock_iterm getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+      }
+    }
+    insert_buffer -buffer_cell $cts_tree_buffer -net [sta::find_net [$net getName]] \
+      -load_pins [list [sta::find_pin [$clock_iterm getName]]] \
+      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+      -buffer_name clkmacro_$macro_buffers -net_name clkmacro_net_$macro_buffers
+    incr macro_buffers
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "macro clock: $macro_buffers SRAM clock pins get a $cts_tree_buffer of their own"
+}
+
 # MACRO CLOCK ARRIVAL
 # The specification's clock plan has every SRAM clock pin arrive no later
 # than the earliest register that captures its read data. Gated capture
@@ -42,6 +71,12 @@ foreach inst [$block getInsts] {
   }
   set macro [$inst getName]
   set clock_iterm [$inst findITerm A_CLK]
+  # A macro with a buffer of its own moves with its buffer.
+  foreach iterm [[$clock_iterm getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match clkmacro_* [[$iterm getInst] getName]]} {
+      set clock_iterm [[$iterm getInst] findITerm A]
+    }
+  }
   set target [capture_arrival $inst]
   set arrival [get_property [get_pins $macro/A_CLK] arrival_max_rise]
   set start $arrival
@@ -200,23 +235,6 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 20 -skip_buffering
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-
-# POWER RECOVERY
-# At 1.1, cells on paths with slack to spare are sized down at the slow
-# corner. Recovery checks neither slew nor capacitance, so repair_design and
-# setup repair follow, and the setup margin of the stages above is kept.
-if {$settings eq "1.1" && $recover_power_percent > 0} {
-  report_stage_timing $reports/4_cts_before_recovery.txt
-  repair_timing -recover_power $recover_power_percent -setup_margin $recover_power_margin
-  estimate_parasitics -placement
-  repair_design
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0.05 -repair_tns 20 -skip_buffering
-  repair_hold 0.05
-  detailed_placement
-  check_placement -verbose
-  estimate_parasitics -placement
-}
 
 write_db $build_dir/4_cts.odb
 

@@ -54,6 +54,42 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 set added 0
+
+# TEST CLOCK BALANCE
+# In shift both clocks come from one tester source. At 1.1 the clk tree
+# arrives about 1.6 ns after hclk's at the slow corner, and ahb_hresetn,
+# which counts from hclk, released eight bridge registers on clk 0.72 ns too
+# early for their removal check (sign-off of run W). Delay cells at the
+# root of hclk's tree bring its mean register arrival to within 0.3 ns of
+# clk's at the slow corner. Every hclk path gains the same delay, the AHB
+# budgets count from hclk's mean arrival, and the paths between the clocks
+# in func are bounded without clock latency.
+proc mean_register_arrival {clock} {
+  set arrivals {}
+  foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+if {$settings eq "1.1"} {
+  set clk_mean [mean_register_arrival clk]
+  set hclk_mean [mean_register_arrival hclk]
+  set root [[lindex [lmap iterm [[$block findNet hclk] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+  lassign [$root getLocation] root_x root_y
+  set delays 0
+  while {$hclk_mean < $clk_mean - 0.3 && $delays < 12} {
+    set pins [lmap iterm [[$block findNet hclk] getITerms] {expr {[$iterm isInputSignal] ? [sta::find_pin [$iterm getName]] : [continue]}}]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [sta::find_net hclk] -load_pins $pins \
+      -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
+      -buffer_name margin_hclk_delay_$delays -net_name margin_hclk_delay_net_$delays
+    incr delays
+    set hclk_mean [mean_register_arrival hclk]
+  }
+  puts [format "margin: %d delay cells at the hclk root, mean arrival at slow %.3f ns against clk's %.3f ns" $delays $hclk_mean $clk_mean]
+}
 foreach {net iterm load} $sram_nets {
   lassign [$iterm getAvgXY] found x y
   insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [$net getName]] \
@@ -65,7 +101,10 @@ foreach {net iterm load} $sram_nets {
 set_max_transition [expr {0.9 * 2.507}] [current_design]
 set added [expr {$added + [buffer_long_nets margin $reports/5_3_margin_long_nets.rpt]}]
 repair_timing -setup -setup_margin 0.05 -skip_buffering
-repair_hold 0.05
+# At 1.1 hold keeps 35 ps more. Sign-off read run W's fast-corner hold at
+# +0.043 ns against a margin of 0.05, and with a margin of 0.065 the
+# extracted hold of the repaired paths came out 15 ps under the margin.
+repair_hold [expr {$settings eq "1.1" ? 0.085 : 0.05}]
 
 # LEGALIZATION
 set locked {}

@@ -58,7 +58,7 @@ set scan_twin {
 # FLOW SETTINGS
 # The settings of release 1.0.1 or of release 1.1 (Meuse-MCR specification,
 # Flow settings), from FLOW_SETTINGS, which make sets from SETTINGS.
-set settings [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "1.0.1"}]
+set settings [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "1.1"}]
 if {$settings ni {1.0.1 1.1}} {
   error "settings: FLOW_SETTINGS is 1.0.1 or 1.1, not $settings"
 }
@@ -84,7 +84,7 @@ if {[info exists ::env(SYNTH_WIRE_ALLOWANCE_PS)]} {
   set synth_delay_target_ps [expr {$clk_period_ps - $setup_uncertainty_ps - $flop_clock_to_output_ps - $flop_setup_ps - $wire_allowance_ps}]
 }
 
-# CLOCK TREE AT 1.1 (Meuse-MCR specification, Clock tree)
+# CLOCK TREE AT 1.1 (Meuse-MCR specification, Flow settings)
 set cts_leaf_buffer sg13g2_buf_2
 set cts_tree_buffer sg13g2_buf_8
 set cts_root_buffer sg13g2_buf_8
@@ -92,19 +92,14 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
 
-# USEFUL SKEW AND POWER RECOVERY AT 1.1 (Meuse-MCR specification, Flow settings)
-# Release 1.0.1 delays registers at 0.3, 0.1 and 0.05 ns of setup slack
-# with no limit on the buffers.
-array set useful_skew_target {cts 0.05 grt 0.05 eco 0.05}
-# At 1.1 the datapath repair after the tree keeps the 0.3 ns that release
-# 1.0.1's skew target kept for the loss from the tree to global route.
+# USEFUL SKEW AT 1.1 (Meuse-MCR specification, Flow settings)
+# Only registers that still miss setup after each stage's datapath repair
+# are delayed. Release 1.0.1 delays registers at 0.3, 0.1 and 0.05 ns of
+# setup slack before repair.
+array set useful_skew_target {cts 0.05 grt 0.1 eco 0.05}
+# The datapath repair after the tree keeps the 0.3 ns that release 1.0.1's
+# skew target kept for the loss from the tree to global route.
 set cts_setup_margin 0.3
-set useful_skew_limit [expr {$settings eq "1.1" ? 150 : -1}]
-# Skew buffers that may be in the block when each stage's step ends, so that
-# some are left for the repair after routing, which sees the extracted wires.
-array set useful_skew_stage_limit {cts 20 grt 90 eco 150}
-set recover_power_percent 0
-set recover_power_margin 0.15
 
 # FLOORPLAN
 set target_utilization 0.53

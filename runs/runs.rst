@@ -209,9 +209,79 @@ Hold, overflow and DRC count are given once a run reaches the stage that measure
      - 0 DRC markers
      - 1,197,547 (cells and macros)
      - Release 1.0.1 runs
+   * - Q
+     - af70030, 1.1 settings with Kogge-Stone adders, tree T1 and power recovery
+     - routed, stopped in the first repair pass after routing
+     - -2.220
+     - -40.0
+     - 0.050 fast
+     - 0
+     - not run
+     - 1,144,976 (cells and macros)
+     - Release 1.1 runs
+   * - R
+     - as Q with tree T11, no recovery, 0.3 ns datapath margin after the tree
+     - global route, stopped in detailed routing
+     - -0.133 (global route)
+     - -0.3
+     - -0.046 fast
+     - 0
+     - not run
+     - 1,147,465 (cells and macros)
+     - Release 1.1 runs
+   * - S
+     - R's tree, global route with per-layer fitted capacitance
+     - global route, stopped
+     - -6.981 (before repair)
+     - -1,972
+     - not run
+     - 0
+     - not run
+     - 1,136,543 (cells and macros)
+     - Release 1.1 runs
+   * - T
+     - Kogge-Stone with the 0.75 ns repair transition
+     - placed, stopped in the tree stage (starting utilization 53.53%)
+     - +0.072
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,092,284 (cells and macros)
+     - Release 1.1 runs
+   * - U
+     - f279910, ``make views SETTINGS=1.1``, at most 150 skew buffers
+     - routed, three repair passes, filled; stopped at the views
+     - -0.796
+     - -16.5
+     - 0.051 fast
+     - 0
+     - 0 (router)
+     - 1,170,570 (cells and macros)
+     - Release 1.1 runs
+   * - V
+     - U's tree, at most 600 skew buffers
+     - routed, stopped in the first repair pass after routing
+     - -0.162
+     - not recorded
+     - 0.051 fast
+     - 0
+     - 0 (router)
+     - not recorded
+     - Release 1.1 runs
+   * - W
+     - U's tree, no skew limit, SRAM clock buffers
+     - routed, three repair passes, filled, GDS, sign-off
+     - +0.052 (sign-off)
+     - 0
+     - 0.043 fast; shift removal -0.720 slow
+     - 0
+     - 0 DRC markers
+     - 1,175,618 (cells and macros)
+     - Release 1.1 runs
 
 The records are First placed runs (runs A to E), Placement closure (run F), First routed run (run G), Setup at global route (why run G lost setup at global route) and Second routed pass (runs H and I).
 The sign-off runs on run G are recorded in First full sign-off run, the one on run I in Second full sign-off run, and the one on run J in Sign-off of run J.
 Runs J, K and L, and the tree and global-route trials that led to them, are in Closure pass: run J.
 Runs M1 to M3 and run N are in Closure pass: useful skew and long nets, and the release run on run N in Release 1.0 runs.
-Run O and the build of Release 1.0.1 are in Release 1.0.1 runs.
+Run O and the build of Release 1.0.1 are in Release 1.0.1 runs, and runs Q to W and the build of Release 1.1 in Release 1.1 runs.
