@@ -91,7 +91,10 @@ report_stage_timing $reports/5_1_grt_timing.txt
 # most of the run, so it starts only when the slow-corner setup slack and
 # the hold slack at both corners are within these floors. A first look at
 # the layout may lower them through ROUTE_SETUP_FLOOR and ROUTE_HOLD_FLOOR.
-set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -0.3}]
+# At 1.1 global routing reads the platform's layer values, which read setup
+# below the extracted routed wires (run U: -1.178 against -0.889 ns, run W:
+# -0.382 against -0.294 ns), so its floor is -0.5 ns.
+set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : ($settings eq "1.1" ? -0.5 : -0.3)}]
 set hold_floor [expr {[info exists ::env(ROUTE_HOLD_FLOOR)] ? $::env(ROUTE_HOLD_FLOOR) : -0.05}]
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
