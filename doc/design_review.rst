@@ -299,13 +299,13 @@ Each finding is covered by a check in the flow or by a run of the Release 1.1 re
      - high
      - The candidate is built and ``signoff run --record`` renews ``runs/signoff.csv`` in the release commit, and only then is the release built from a clean checkout of that commit.
      - the release procedure in the run record Release 1.1 runs
-     - RESULT_P2
+     - met: ``--record`` on run X renewed ``runs/signoff.csv`` in 7723b9b, and run Y, the clean build of b839620, passed ``record`` against it
    * - P3
      - A sharper reset distribution would take removal margin from ``shift`` (+0.066 ns at fast in release 1.0.1).
      - medium
-     - The reset distribution is left to the flow's repair as before, and power recovery, which turned its buffers into delay cells, is not used.
+     - The reset distribution is left to the flow's repair as before, and power recovery, which turned its buffers into delay cells, is not used. The 0.75 ns repair transition of 1.1 still resizes and rebuffers it like every other net.
      - sign-off's ``shift`` hold and removal slack at the fast corner on the candidate and on the release build
-     - RESULT_P3
+     - met in run X: removal +0.230 ns and hold +0.085 ns at fast in ``shift``; run W, before the margin stage balanced the test clocks, missed removal by 0.72 ns at slow, from the later ``clk`` tree rather than from the reset
    * - P4
      - The clock targets named skew and mean arrival without saying over which registers, so the deliberately delayed registers could be left out.
      - medium

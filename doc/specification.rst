@@ -652,6 +652,52 @@ The spread includes the deliberate delays, up to 1.53 ns after the mean at the s
      - 0.024
      - 16.9
 
+The table above is release 1.0.1's.
+Release 1.1 sizes the tree for its loads and delays fewer registers (Flow settings), and its clock report on run X's routed and extracted database gave the figures below.
+Each spread includes 721 skew buffers, and the latest register at every corner is ``coef_read_data[10]``, which the skew step delayed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Register insertion delay, min / mean / max (ns)
+     - Skew (ns)
+     - Worst clock-pin slew (ps)
+   * - ``clk``
+     - slow
+     - 2.004 / 2.427 / 3.700
+     - 1.695
+     - 185.6
+   * - ``clk``
+     - typical
+     - 1.239 / 1.495 / 2.265
+     - 1.027
+     - 122.5
+   * - ``clk``
+     - fast
+     - 0.805 / 0.976 / 1.474
+     - 0.669
+     - 86.4
+   * - ``hclk``
+     - slow
+     - 2.547 / 2.603 / 2.637
+     - 0.090
+     - 52.8
+   * - ``hclk``
+     - typical
+     - 1.563 / 1.599 / 1.619
+     - 0.057
+     - 34.1
+   * - ``hclk``
+     - fast
+     - 1.022 / 1.041 / 1.053
+     - 0.031
+     - 23.1
+
+``hclk``'s arrival includes the seven delay cells at its root that bring it near ``clk``'s for ``shift``.
+In run X four SRAM clock pins arrive after their earliest capture register at the slow corner: FFT memory 0 by 0.663 ns, the coefficient macro by 0.689 ns, the filter history by 0.317 ns and FFT memory 1 by 0.267 ns, so the plan is not met for those four, and their read paths meet setup in run X's sign-off.
+
 After the tree, seven of the eight SRAM clock pins arrived before their earliest capture register and the coefficient macro 60 ps after it (run M3, the same tree).
 Once routed, three arrive after it at the slow corner in run N: FFT memory 1 by 106 ps, the coefficient macro by 228 ps and the filter history by 96 ps.
 The plan is therefore not met on the routed block for those three, and their read paths meet setup in run N's sign-off.
@@ -741,6 +787,10 @@ Both sets build from the same RTL with the same outline, keep-out, pin positions
      - the platform's, times 0.8
      - the platform's
      - in the first 1.1 build global routing read -0.252 ns where the extracted routed wires read -2.820 ns, and a net that ran round an SRAM read 104 fF at global route and 223 fF extracted
+   * - Setup floor of the gate to detailed routing
+     - -0.3 ns
+     - -0.5 ns
+     - the platform's layer values read global routing below the extracted routed wires (run W: -0.382 against -0.294 ns)
    * - Transition limit of repair
      - the Liberty's 2.507 ns
      - 0.75 ns, at placement, after the tree, at global route and after routing

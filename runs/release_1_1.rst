@@ -123,7 +123,26 @@ Each variant below was synthesized and placed with the 1.1 script (three threads
 
 Release 1.0.1's worst placed path ran through the Booth product's final adder, 25 cells from 4.2 to 7.2 ns.
 Kogge-Stone was taken first, but its starting utilization at the floorplan is 53.53%, and the target check in CI holds it to 53% within half a point, so release 1.1 uses Sklansky (53.05%).
-With Sklansky and the 0.75 ns repair transition, placement read +0.004 ns with no failing endpoint (candidate run U).
+With Sklansky and the 0.75 ns repair transition, placement read +0.004 ns with no failing endpoint (run U, whose placement the candidate and the release build share).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed, ideal clocks, slow corner
+     - Release 1.0.1 (run P)
+     - Release 1.1 (run U)
+   * - Failing endpoints on ``clk``
+     - 18
+     - 0
+   * - Worst 20 paths on ``clk``: slack
+     - -0.642 to +0.031 ns
+     - +0.004 to +0.088 ns
+   * - Worst 20 paths: cells from launch to capture, range and mean
+     - 33 to 49, mean 43.0
+     - 5 to 48, mean 37.6
+   * - Worst path
+     - ``u_fft.twiddle_part[38]`` into ``u_fft.real_by_real[0][63]``, 49 cells
+     - ``u_pfb.product1_first`` into ``u_pfb.sum_imag``, the accumulator's reset select and carry
 
 Tree study
 ----------
@@ -339,3 +358,135 @@ Run X is run W's database after the repair passes, with the margin stage and the
 .. image:: images/routed_run_x.png
 
 The picture is run X's routed and filled block, drawn by ``scripts/layout_image.py`` and reduced to half size by KLayout.
+
+Skew buffers by register group
+------------------------------
+
+The skew step adds a buffer only where a register still misses setup after its stage's datapath repair, and it leaves registers on port paths, SRAM clock pins and clock gates alone.
+Run X's 721 skew buffers delay 416 registers in 57 groups; 100 were added after the tree, 498 at global route and 123 after routing (one buffer shared by registers of several groups is split among them).
+The groups with 14 or more buffers, and the routed paths of run U that they stand for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group
+     - Buffers
+     - Registers
+     - Path that needed them
+   * - ``coef_read_data``
+     - 62
+     - 32
+     - coefficient SRAM read, whose clock pin arrives 0.69 ns after its capture registers at slow
+   * - ``u_pfb.sum_imag`` / ``u_pfb.sum_real``
+     - 58 / 40
+     - 14 / 13
+     - the accumulators' reset select from ``u_pfb.product1_first`` and their carry (-0.889 ns routed in run U)
+   * - ``u_fft.memory0_q``
+     - 56
+     - 39
+     - FFT memory 0 read, whose clock pin arrives 0.66 ns after its capture registers at slow
+   * - ``drain_point``
+     - 36
+     - 12
+     - FFT memory 1 read into the drained point
+   * - ``u_fft.memory1_data``
+     - 27
+     - 27
+     - the FFT outputs into memory 1's write data
+   * - ``u_pfb.coef_high`` / ``u_pfb.coef_low``
+     - 22 / 15
+     - 10 / 11
+     - coefficient SRAM read into the filter's coefficient halves
+   * - ``u_fft.imag_by_real``, ``real_by_imag``, ``imag_by_imag``
+     - 20, 16, 16
+     - 10, 14, 13
+     - the twiddle products
+   * - ``u_pfb.real_by_high``, ``imag_by_low``, ``real_by_low``
+     - 17, 16, 15
+     - 9, 9, 7
+     - the filter's products
+   * - ``u_det.qi_middle``, ``iq_middle``, ``qq_low``
+     - 16, 16, 14
+     - 5, 5, 4
+     - the detector's correlation products from ``drain_point``
+   * - ``u_hop.u_hash.b3``
+     - 16
+     - 6
+     - the hash's middle stage
+   * - ``u_fft.imag_part``
+     - 14
+     - 7
+     - the FFT's product sums
+
+The census and the groups come from run X's final database (``make cell-census``, and the registers each skew buffer drives).
+The paths are those of the groups' worst endpoints in run U's routed timing, which had the same netlist, placement and tree; the path that each single buffer answered was not logged.
+
+Hold cells
+----------
+
+Run X holds 1,848 ``sg13g2_dlygate4sd3_1`` and 23 buffers from hold repair, 1,871 in all, against release 1.0.1's 1,565 and 2.
+Run W, with the margin stage's hold margin of 0.05 ns, had 1,626; the margin of 0.085 ns added about 245.
+The seven ``sg13g2_dlygate4sd1_1`` at the root of ``hclk`` are the test-clock balance, not hold cells, though the census lists every delay cell with the hold cells.
+
+Power recovery
+--------------
+
+``repair_timing -recover_power 100`` was tried at two stages and is not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells resized
+     - Setup at slow, before / after
+     - Estimated power saved
+     - Side effect
+   * - after the tree (run Q)
+     - 674
+     - +0.051 / +0.031 ns
+     - 0.4 mW (33.3 to 32.9 mW combinational, activity 0.1)
+     - buffers of the reset distribution became ``sg13g2_dlygate4sd3_1``, 1.1 to 1.6 ns each once routed
+   * - at placement (run T's database)
+     - 836
+     - +0.072 / +0.052 ns
+     - 0.3 mW (26.4 to 26.1 mW combinational, activity 0.1)
+     - delay cells kept out by ``set_dont_use`` for the trial
+
+The estimates are OpenROAD's ``report_power`` with an input activity of 0.1, which read 22.7 mW of clock power on release 1.0.1's tree against sign-off's 22.8 mW, but whose combinational figures on different netlists do not follow sign-off's.
+Combinational power at sign-off is 9.47 mW in run X, so the trials' share of it was at most a few percent and was not worth the setup margin that the next stage needs.
+
+Release build, run Y
+--------------------
+
+Release 1.1 is commit b839620.
+It differs from the commit of the recorded candidate, 7723b9b, only in the gate to detailed routing, whose setup floor with the 1.1 settings is -0.5 ns.
+A clean build of 7723b9b was started and stopped in the tree stage, once we saw that its floor of -0.3 ns would stop it at global route (-0.382 ns), where runs W and X had been given a floor of -2 ns.
+Run Y is ``make signoff`` in a clean clone of b839620, in one go, with no override, at eight threads.
+
+The clone started with no build folder and never moved to another commit.
+``make signoff`` ended with exit status 0 after 72 minutes 59 seconds.
+
+.. code-block:: text
+
+   LEF CHECK PASS build/flow/views/meuse_mcr.lef: 516 pins (514 with antenna figures), 62 obstruction shapes, keep-out 0 877.905 300.195 1173.76 free
+   PASS  slack        42 of 42 items passed, 96 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS meuse_mcr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   FOUR-STATE PASS
+   scan_shift: the copy with two flip-flops of chain 0 swapped failed, as it must
+   scan_shift: the copy with chain 7 one flip-flop short failed, as it must
+   SCAN SHIFT PASS
+
+``lock`` was not applicable in the clone, which has no locked limits beside it.
+``signoff run signoff/meuse_mcr.toml --release -D flow=... -j 8`` on the clone's database, from the project's working checkout, compared them and ended ``SIGNOFF PASS meuse_mcr: 30 passed; not applicable: frozen, rebuilt, levels, faults``.
+
+Every stage's database of run Y, from the synthesized netlist to ``6_final.odb`` and ``6_final.def``, has the same SHA-256 as the corresponding database of runs U, W and X, so run Y is run X's layout and ``record`` passed on run X's figures.
+Of the views, the abstract, both Liberty models, the netlist, both SDC files and the scan chain file equal those that ``make views`` wrote on run X; the GDS and the SPEF files differ only in their time stamps (the SPEF by ``diff``).
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- No ATPG tool and no chip-level antenna check read the views, as in Release 1.0.1.
+- The hold between the test clocks in a capture cycle was not measured again with ``hclk`` delayed.
+- CI ran on 7723b9b (7 minutes 7 seconds, passing), not on b839620, which changes only the route gate that CI does not reach.

@@ -279,6 +279,26 @@ Hold, overflow and DRC count are given once a run reaches the stage that measure
      - 0 DRC markers
      - 1,175,618 (cells and macros)
      - Release 1.1 runs
+   * - X
+     - W's repair after routing with the margin and final stages of 7723b9b
+     - routed, three repair passes, margin, filled, GDS, views, signed off
+     - +0.055 (sign-off)
+     - 0
+     - 0.085 fast
+     - 0
+     - 0 DRC markers
+     - 1,179,791 (cells and macros)
+     - Release 1.1 runs
+   * - Y
+     - af70030, clean ``make signoff`` of b839620 in one go
+     - routed, three repair passes, margin, filled, GDS, views, signed off
+     - +0.055 (sign-off)
+     - 0
+     - 0.085 fast
+     - 0
+     - 0 DRC markers
+     - 1,179,791 (cells and macros)
+     - Release 1.1 runs
 
 The records are First placed runs (runs A to E), Placement closure (run F), First routed run (run G), Setup at global route (why run G lost setup at global route) and Second routed pass (runs H and I).
 The sign-off runs on run G are recorded in First full sign-off run, the one on run I in Second full sign-off run, and the one on run J in Sign-off of run J.
