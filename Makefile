@@ -74,7 +74,7 @@ floorplan: $(FLOW)/2_2_grid.odb
 
 # PLACEMENT
 $(FLOW)/global.stamp: FORCE
-	$(call stamp,flow/global_place.tcl flow/scan_stitch.tcl)
+	$(call stamp,flow/global_place.tcl flow/scan_stitch.tcl flow/revision_pairs.tcl flow/spare_cells.tcl)
 
 $(FLOW)/3_1_global.odb: $(FLOW)/2_2_grid.odb $(FLOW)/global.stamp
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(FLOW)/3_1_global.log
@@ -92,7 +92,7 @@ $(FLOW)/3_place.odb: $(FLOW)/3_1_global.odb $(FLOW)/place.stamp
 global-place: $(FLOW)/3_1_global.odb
 place: $(FLOW)/3_place.odb
 
-.PHONY: cts route finish gds views clock-report cell-census
+.PHONY: cts route finish gds views clock-report cell-census spare-report
 
 # CLOCK TREE
 # The tree is built in one session and repaired in the next, which reads the
@@ -146,7 +146,7 @@ margin: $(FLOW)/5_3_margin.odb
 
 # FILL AND FINAL DATABASE
 $(FLOW)/finish.stamp: FORCE
-	$(call stamp,flow/finish.tcl flow/extract.tcl scripts/layout_image.py)
+	$(call stamp,flow/finish.tcl flow/extract.tcl flow/spare_report.tcl scripts/layout_image.py)
 
 $(FLOW)/6_final.odb: $(FLOW)/5_3_margin.odb $(FLOW)/finish.stamp
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW)/6_final.log
@@ -154,8 +154,16 @@ $(FLOW)/6_final.odb: $(FLOW)/5_3_margin.odb $(FLOW)/finish.stamp
 	  CLOCK_ODB=$(FLOW)/6_final.odb CLOCK_SPEF=$(FLOW)/6_final_$$corner.spef CLOCK_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl > $(FLOW)/6_final_clock_$$corner.log 2>&1; \
 	done
 	klayout -zz -r scripts/layout_image.py -rd def_file=$(FLOW)/6_final.def -rd png=$(FLOW)/6_final.png -rd lefs="$(LEFS)" > $(FLOW)/6_final_image.log 2>&1
+	SPARE_ODB=$(FLOW)/6_final.odb $(OPENROAD) flow/spare_report.tcl 2>&1 | tee $(FLOW)/6_final_spares.log
+	grep -q "^SPARE PASS" $(FLOW)/6_final_spares.log
+	status=0; SPARE_ODB=$(FLOW)/6_final.odb SPARE_RADIUS_UM=20 $(OPENROAD) flow/spare_report.tcl > $(FLOW)/6_final_spares_bad.log 2>&1 || status=$$?; \
+	  test $$status -eq 1 && grep -q "^SPARE FAIL" $(FLOW)/6_final_spares_bad.log || { echo "finish: the spare check passed at a 20 um radius"; exit 1; }
 
 finish: $(FLOW)/6_final.odb
+
+ODB_SPARES ?= $(FLOW)/6_final.odb
+spare-report:
+	SPARE_ODB=$(ODB_SPARES) $(OPENROAD) flow/spare_report.tcl
 
 # GDS
 CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
@@ -174,13 +182,14 @@ gds: $(FLOW)/6_final.gds
 # HAND-OFF VIEWS
 # Every view is written to $(FLOW)/views under a fixed name. Each Liberty
 # corner and each mode's SDC comes from a session of its own. The LEF check
-# must pass on the abstract and must find every fault of the bad case.
+# must pass on the abstract and must find every fault of the bad case. The
+# chain trace must fail on a copy of the netlist without one spare flip-flop.
 VIEWS := $(FLOW)/views
 VIEW_FILES := meuse_mcr.gds meuse_mcr.lef meuse_mcr_slow.lib meuse_mcr_fast.lib meuse_mcr.v \
-  meuse_mcr_slow.spef meuse_mcr_fast.spef meuse_mcr_func.sdc meuse_mcr_shift.sdc meuse_mcr_scan_chains.txt
+  meuse_mcr_slow.spef meuse_mcr_fast.spef meuse_mcr_func.sdc meuse_mcr_shift.sdc meuse_mcr_capture.sdc meuse_mcr_scan_chains.txt
 LEF_CHECKS := outline keepout chip_layer pin_layer pin_edge supply cover antenna_missing antenna_value
 VIEW_INPUTS := flow/setup.tcl flow/corners.tcl flow/abstract.tcl flow/views.tcl flow/views_sdc.tcl \
-  scripts/check_lef.py scripts/compare_views.py constraints/func.sdc constraints/shift.sdc \
+  scripts/check_lef.py scripts/compare_views.py constraints/func.sdc constraints/shift.sdc constraints/capture.sdc \
   tests/cases/abstract_bad.lef tests/cases/abstract_bad_outline.txt tests/cases/abstract_bad_antenna.txt \
   scripts/pin_map.py tests/cases/pin_off_edge.lef scripts/scan_chains.py
 
@@ -205,8 +214,17 @@ $(VIEWS)/SHA256SUMS: $(FLOW)/6_final.odb $(FLOW)/6_final.gds $(FLOW)/views.stamp
 	  VIEWS_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/views_$$corner.log; \
 	done
 	python3 scripts/scan_chains.py trace $(VIEWS)/meuse_mcr.v --cells $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	  --rtl $(RTL) --sdc constraints/shift.sdc --table $(FLOW)/views_scan_trace.txt --chains $(VIEWS)/meuse_mcr_scan_chains.txt
-	for mode in func shift; do \
+	  --rtl $(RTL) --sdc constraints/shift.sdc --spares $(FLOW)/spare_cells.txt \
+	  --table $(FLOW)/views_scan_trace.txt --chains $(VIEWS)/meuse_mcr_scan_chains.txt
+	spare=$$(awk 'NR > 1 && $$2 ~ /^sg13g2_sdf/ { print $$1; exit }' $(FLOW)/spare_cells.txt); \
+	  awk -v spare="$$spare" '$$2 == spare { skip = 1 } !skip { print } /;[ \t]*$$/ { skip = 0 }' $(VIEWS)/meuse_mcr.v > $(FLOW)/views_spare_missing.v; \
+	  status=0; python3 scripts/scan_chains.py trace $(FLOW)/views_spare_missing.v --cells $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	    --rtl $(RTL) --sdc constraints/shift.sdc --spares $(FLOW)/spare_cells.txt \
+	    --table $(FLOW)/views_scan_trace_bad.txt --chains $(FLOW)/views_scan_chains_bad.txt > /dev/null || status=$$?; \
+	  grep "^PROBLEM spare" $(FLOW)/views_scan_trace_bad.txt || true; \
+	  test -n "$$spare" && test $$status -eq 1 && grep -q "^PROBLEM spare flip-flops:" $(FLOW)/views_scan_trace_bad.txt \
+	    || { echo "views: the chain trace did not fail on the netlist without spare $$spare"; exit 1; }
+	for mode in func shift capture; do \
 	  VIEWS_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(FLOW)/views_sdc_$$mode.log; \
 	  if grep -E '^\[(WARNING|ERROR)' $(FLOW)/views_sdc_$$mode.log; then \
 	    echo "views: the netlist, SPEF or SDC view of $$mode gave warnings"; exit 1; \
@@ -234,6 +252,17 @@ clock-report:
 	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl 2>&1 | grep -A30 '^clock '; \
 	done
 
+# Hold between the clocks in capture with both pulsed on one edge, from the
+# routed database and the SPEF of each corner beside it.
+.PHONY: capture-hold
+CAPTURE_ODB ?= $(FLOW)/6_final.odb
+CAPTURE_SPEF_DIR ?= $(patsubst %/,%,$(dir $(CAPTURE_ODB)))
+capture-hold:
+	for corner in slow typ fast; do \
+	  CAPTURE_ODB=$(CAPTURE_ODB) CAPTURE_SPEF=$(CAPTURE_SPEF_DIR)/$(basename $(notdir $(CAPTURE_ODB)))_$$corner.spef CAPTURE_CORNER=$$corner \
+	    $(OPENROAD) flow/capture_hold.tcl 2>&1 | tee $(FLOW)/capture_hold_$$corner.log | grep -A6 '^corner '; \
+	done
+
 ODB ?= $(FLOW)/3_place.odb
 utilization:
 	UTILIZATION_ODB=$(ODB) $(OPENROAD) flow/utilization.tcl 2>&1 | grep '^utilization'
@@ -250,14 +279,29 @@ band-density:
 # judge the same database.
 ci-flow: $(FLOW)/3_1_global.odb
 	CHECK_ODB=$(FLOW)/3_1_global.odb CHECK_MODE=shift $(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(FLOW)/check_shift.log
+	CHECK_ODB=$(FLOW)/3_1_global.odb CHECK_MODE=capture $(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(FLOW)/check_capture.log
 	CHECK_ODB=$(FLOW)/3_1_global.odb CHECK_MODE=func $(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(FLOW)/check_func.log
-	FLOORPLAN_ODB=$(FLOW)/2_1_floorplan.odb PLACED_ODB=$(FLOW)/3_1_global.odb $(OPENROAD) flow/check_targets.tcl 2>&1 | tee $(FLOW)/check_targets.log
+	FLOORPLAN_ODB=$(FLOW)/2_1_floorplan.odb PLACED_ODB=$(FLOW)/3_1_global.odb SPARE_LIST=$(FLOW)/spare_cells.txt \
+	  $(OPENROAD) flow/check_targets.tcl 2>&1 | tee $(FLOW)/check_targets.log
 	signoff run signoff/meuse_mcr.toml --early $(FLOW)/3_1_global.odb 2>&1 | tee $(FLOW)/signoff_early.log
+
+# The target check must fail on a copy of the placed database from which one
+# spare flip-flop is removed, against the unchanged spare list.
+.PHONY: target-check-spares
+target-check-spares: $(FLOW)/3_1_global.odb
+	SPARE_SOURCE_ODB=$(FLOW)/3_1_global.odb SPARE_REMOVED_ODB=$(FLOW)/check_targets_spare_missing.odb \
+	  $(OPENROAD) tests/cases/spare_flop_removed.tcl 2>&1 | tee $(FLOW)/check_targets_spare_missing.log
+	status=0; FLOORPLAN_ODB=$(FLOW)/2_1_floorplan.odb PLACED_ODB=$(FLOW)/check_targets_spare_missing.odb SPARE_LIST=$(FLOW)/spare_cells.txt \
+	  $(OPENROAD) flow/check_targets.tcl > $(FLOW)/check_targets_bad.log 2>&1 || status=$$?; \
+	  grep "^TARGET FAIL" $(FLOW)/check_targets_bad.log || true; \
+	  test $$status -ne 0 && grep -q "^TARGET FAIL spare flip-flops:" $(FLOW)/check_targets_bad.log \
+	    || { echo "target-check-spares: the target check did not fail without a spare flip-flop"; exit 1; }
 
 # TESTBENCH AND MODEL
 include tb/bench.mk
 include model/cases.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # FUNCTION CHECKS
 # Sign-off builds and runs the bench itself, so this needs only the sources.
@@ -267,18 +311,24 @@ signoff-function:
 
 # The scan chains are stitched at global placement, so CI shifts through the
 # globally placed database. The flow checks run with both settings, each in
-# its own build folder.
-ci: signoff-function four-state
+# its own build folder, and the function checks of release 1.2.1 run on its
+# patched copy of the sources.
+ci: signoff-function four-state eco-function
 	$(MAKE) ci-flow SETTINGS=1.1 FLOW=build/flow
+	$(MAKE) target-check-spares SETTINGS=1.1 FLOW=build/flow
 	$(MAKE) scan-shift SETTINGS=1.1 FLOW=build/flow SCAN_ODB=build/flow/3_1_global.odb
 	$(MAKE) ci-flow SETTINGS=1.0.1 FLOW=build/flow_1.0.1
 	$(MAKE) scan-shift SETTINGS=1.0.1 FLOW=build/flow_1.0.1 SCAN_ODB=build/flow_1.0.1/3_1_global.odb
 
 # FULL SIGN-OFF
-# From a clean checkout this rebuilds every stage to GDS and the views, then
-# runs the whole sign-off and the project's own scripts. It takes hours.
+# From a clean checkout this rebuilds every stage of release 1.2 to GDS and
+# the views, runs the whole sign-off and the project's own scripts on it, and
+# then does the same for the metal-only revision 1.2.1, which starts from the
+# routed database of 1.2. It takes hours.
 signoff: gds views
 	mkdir -p build
 	signoff run signoff/meuse_mcr.toml -D flow=$(FLOW) -j 8 2>&1 | tee build/signoff_full.log
 	$(MAKE) four-state
 	$(MAKE) scan-shift SCAN_ODB=$(FLOW)/6_final.odb SCAN_CHAINS=$(VIEWS)/meuse_mcr_scan_chains.txt
+	$(MAKE) eco-signoff
+	$(MAKE) scan-shift SCAN_ODB=$(ECO_FLOW)/6_final.odb SCAN_CHAINS=$(ECO_FLOW)/views/meuse_mcr_scan_chains.txt

@@ -3,6 +3,7 @@
   "files": [
     "rtl/mcr_sync.sv",
     "rtl/mcr_clock_gate.sv",
+    "rtl/mcr_revision_bit.sv",
     "rtl/mcr_sram.sv",
     "rtl/mcr_seq.sv",
     "rtl/mcr_rx.sv",

@@ -152,7 +152,7 @@ Registers in the ``clk`` domain insert wait states until the access is done, and
      - ``ID``
      - RO
      - 0x4D435201
-     - Block identifier (``hclk`` domain)
+     - bits 31:8: block identifier 0x4D4352; bits 7:0: revision field (``hclk`` domain)
    * - 0x0004
      - ``BRIDGE``
      - RO
@@ -260,6 +260,24 @@ Registers in the ``clk`` domain insert wait states until the access is done, and
      - smoothed power of channel c (0 to 63)
 
 "Kept" means that the contents survive both resets and are unknown at power-up.
+
+The low byte of ``ID`` tells the layout revisions apart.
+Bits 7:4 give the base-layer revision and bits 3:0 the metal revision.
+A metal-only revision raises the metal revision, and a new set of base layers raises the base-layer revision and starts the metal revision again at 1 (Meuse-MCR specification, Revision field).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Layers changed
+     - ``ID``
+   * - 1.0, 1.0.1, 1.1, 1.2
+     - every layer
+     - 0x4D435201
+   * - 1.2.1
+     - metal and via layers only
+     - 0x4D435202
+
 A ``MAC_LO`` or ``MAC_HI`` write changes only its half of the macro word, using the macro's bit mask.
 
 A ``clk``-domain access cannot end before both bridge toggles have crossed, so it always has a least number of wait states.

@@ -490,6 +490,17 @@ Read data is held stable in a ``clk`` register while the acknowledge toggle cros
 The ``clk`` half of the bridge is reset by a register that combines the two synchronized resets, three clocks after either reset falls.
 The request path has one more stage than that reset path, so a reset that arrives together with a toggle change always wins.
 
+Revision field
+~~~~~~~~~~~~~~
+
+The low byte of ``ID`` is the revision field, so that firmware can tell layout revisions apart.
+Bits 7:4 hold the base-layer revision and bits 3:0 the metal revision.
+Every bit comes from its own ``mcr_revision_bit``, which holds one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` side by side with the bit wired to one of them, so that a metal edit moves any bit to the other cell.
+The interface document gives the value of each release (Meuse-MCR interface, Registers).
+
+Both cells of every pair are kept by synthesis and are ``dont_touch`` from the floorplan on, because ``repair_tie_fanout`` would otherwise replace a used tie cell with a copy named after its load and leave the pair split.
+After global placement each pair is fixed beside the gate that reads its bit, with the tie-high cell on the left, so that a change of the bit is a short edit on the lowest metal layers.
+
 Firmware waits
 ~~~~~~~~~~~~~~
 
@@ -565,17 +576,20 @@ Clocks, modes and test
      - Port
      - ``func``
      - ``shift``
+     - ``capture``
      - Setup uncertainty
      - Hold uncertainty
    * - ``clk``
      - ``clk``
      - 7.102 ns
      - 50 ns
+     - 50 ns
      - 210 ps
      - 50 ps
    * - ``hclk``
      - ``hclk``
      - 15.625 ns
+     - 50 ns
      - 50 ns
      - 470 ps
      - 50 ps
@@ -584,6 +598,9 @@ There are no generated clocks and no clock multiplexers, and the test clocks ent
 In ``func`` the ports ``scan_en`` and ``scan_mode`` are held at 0 by case analysis, and in ``shift`` at 1.
 The two clocks are asynchronous in ``func``, and every crossing between them keeps a bounded delay (``set_max_delay -ignore_clock_latency`` of 7.1 ns, with ``set_false_path -hold``) rather than clock groups.
 In ``shift`` the tester drives both clocks at 20 MHz from one source with aligned edges, so paths between them are timed as synchronous.
+In ``capture`` ``scan_mode`` is held at 1 and ``scan_en`` at 0, the reset ports are driven by the pattern, and both clocks run at 20 MHz from the tester as in ``shift``.
+The test protocol pulses exactly one of the two clocks in each capture cycle, so hold between the clocks is cut in both directions by ``set_false_path -hold``, while setup from a shift edge of one clock to the capture pulse of the other stays timed.
+Clock groups are not used, because they would drop that setup path too.
 Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV derates, and hold also at the fast corner.
 
 Clock plan
@@ -854,6 +871,8 @@ Sign-off's size check allows up to 62,000 cells, twice the plan, because synthes
 
 Every later RTL change needs a reason from a report, a review finding or a failing test, and is listed here.
 There has been none up to Release 1.0 (commit c9276d1), whose clean build, run N, is signed off (README, Release 1.0).
+Release 1.2 changes one thing: the low byte of ``ID`` comes from the eight tie pairs of the revision field instead of a constant, so that a metal revision can change it (Meuse-MCR design review, Review of Release 1.1, finding Q1).
+Its value stays 0x01, so the testbench reads ``ID`` as before, and synthesis gives 31,815 cells against the 31,796 of Release 1.1. Sixteen of them are the tie cells of the pairs, in place of two shared ones, and ABC maps the rest of the logic a little differently, since its input changed (30,822 cells without buffers against 30,807).
 Sign-off's ``utilisation_pct`` counts the whole core, and reads about two points lower.
 
 Macros are placed from the data flow, never turned by 90 degrees, with their pins toward the logic that uses them.
@@ -910,3 +929,55 @@ Metal5 straps every 15 um cross each SRAM and reach its Metal4 ``VDD!``, ``VDDAR
 Over the rows the grid has no Metal5 straps, because they blocked the via stacks from the rails beneath them.
 No strap enters the keep-out.
 Signals route on Metal2 to Metal5, and TopMetal2 is left to the chip.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later metal revision change a few gates and registers.
+They are gathered into groups, and every group holds the cells below in one row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversion, a polarity fix
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - gating and qualifying terms
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a term added to an existing condition
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a comparison or parity bit
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select or a hold path
+   * - ``sg13g2_buf_2``
+     - 1
+     - a fanout or delay fix
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - registers, of the scan kind that the block uses, with reset
+   * - ``sg13g2_tielo``
+     - 4
+     - ties of the group's 28 inputs, eight to a cell
+
+Every input of a group, the flip-flops' ``D``, ``SCD``, ``SCE``, ``CLK`` and ``RESET_B`` included, is tied low, and every output is left open.
+A spare flip-flop is therefore held in reset with its clock stopped, and it is in no scan chain.
+All spare cells are ``dont_touch`` and carry the name prefix ``spare_``, so that repair, the tree, routing and fill keep them and the project's scan checks and cell census count them apart.
+Their clock pins are tied rather than left on the tree, because a ``dont_touch`` flip-flop stops the tree builder.
+An ECO that uses a spare flip-flop moves its ``CLK`` pin from the tie net to the output net of the nearest leaf buffer of its clock with fewer than eight loads, so that the fanout limit still holds, and its ``RESET_B`` to the reset net of the registers it joins. The leaf's skew to the new register's neighbours is then read from the ECO's timing run, since the tree is not rebuilt.
+
+Every register must lie within 150 um (Manhattan) of the centre of a group, and no group may sit in the keep-out or in a macro's 40 um channel.
+The flow places groups after global placement and before the tree (``flow/spare_cells.tcl``).
+Candidate places lie on a 40 um grid over the core and are moved to the nearest legal row, and groups are then chosen greedily, each at the candidate that covers the most registers still uncovered, until every register lies within 140 um of one.
+The 10 um left to the limit allows for legalisation and repair, and the finish stage checks the 150 um limit on the routed database.
+
+With the frozen RTL's 4,617 flip-flops this gives 66 groups, so the block carries 990 spare cells, 726 of them logic and flip-flops and 264 ties.
+That is 3.1% of the 31,815 cells of the synthesized netlist, or 2.3% without the ties.
+The 66 groups hold 132 spare flip-flops, so a fix can add about one register in every 35.

@@ -15,14 +15,20 @@ proc output_net {inst} {
 
 # CELLS BY KIND
 # Fill and tap cells are left out. A buffer or inverter on a clock net is a
-# tree buffer, and a skew buffer is known by its name.
+# tree buffer, and a skew buffer is known by its name. Spare cells and the
+# revision field's tie cells are known by their instance names and are
+# classed first, because their masters would fall under the other kinds.
 set counts [dict create]
 set area [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   set inst_name [$inst getName]
-  if {[$master isBlock]} {
+  if {[string match spare_* $inst_name]} {
+    set kind spare/$name
+  } elseif {[regexp {^u_ahb\.g_revision\\?\[[0-9]+\\?\]\.u_bit\.u_tie_(high|low)$} $inst_name]} {
+    set kind revision_tie
+  } elseif {[$master isBlock]} {
     set kind macro
   } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_ANTENNACELL} || [string match sg13g2_fill* $name] || [string match sg13g2_decap* $name]} {
     if {[string match *antenna* $name]} {

@@ -179,18 +179,29 @@ if {$macro_count != 8} {
 
 # SCAN
 # Every flip-flop is a scan flip-flop, and the chains run from scan_in to
-# scan_out through every one of them, each chain on one clock.
+# scan_out through every one of them, each chain on one clock. Spare cells
+# are known by their prefix, and their flip-flops stay out of the chains.
 set flops {}
+set spare_flops {}
+set spare_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    dict set spare_cells $name [$master getName]
+  }
   if {[$master isBlock] || ![$master isSequential] || [string match *lgcp* [$master getName]]} {
     continue
   }
   if {![string match sg13g2_sdf* [$master getName]]} {
-    fail "flip-flop [$inst getName] is [$master getName], not a scan flip-flop"
+    fail "flip-flop $name is [$master getName], not a scan flip-flop"
     continue
   }
-  dict set flops [$inst getName] 0
+  if {[string match spare_* $name]} {
+    dict set spare_flops $name 0
+  } else {
+    dict set flops $name 0
+  }
 }
 set flop_clocks {}
 foreach cell [get_cells *] {
@@ -238,6 +249,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
       break
     }
     set next [lindex $inputs 0]
+    if {[dict exists $spare_flops [$next getName]]} {
+      fail "chain $chain runs through the spare flip-flop [$next getName]"
+      break
+    }
     if {[dict get $flops [$next getName]]} {
       fail "chain $chain loops at [$next getName]"
       break
@@ -261,6 +276,81 @@ for {set chain 0} {$chain < 8} {incr chain} {
 if {$chained != [dict size $flops]} {
   fail "[expr {[dict size $flops] - $chained}] scan flip-flops are in no chain"
 }
+
+# SPARE FLIP-FLOPS
+# A spare flip-flop is held in reset and off every clock, so each of its
+# inputs must sit on a net driven by a tie-low cell.
+foreach name [dict keys $spare_flops] {
+  set inst [$block findInst $name]
+  foreach pin {SCE SCD D CLK RESET_B} {
+    set iterm [$inst findITerm $pin]
+    set tied 0
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal] && [[[$candidate getInst] getMaster] getName] eq [lindex $tie_low 0]} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      fail "spare flip-flop $name has $pin on no tie-low net"
+    }
+  }
+}
+
+# SPARE LIST
+# Global placement lists every spare cell that it adds. The database must
+# hold the same cells, by name and master.
+if {[info exists ::env(SPARE_LIST)]} {
+  set spare_list $::env(SPARE_LIST)
+} else {
+  set spare_list [file dirname $placed_odb]/spare_cells.txt
+}
+set listed_cells {}
+set listed_flops 0
+if {![file isfile $spare_list]} {
+  fail "no spare list at $spare_list"
+} else {
+  set handle [open $spare_list]
+  set lines [split [string trimright [read $handle] \n] \n]
+  close $handle
+  if {[regexp -all -inline {\S+} [lindex $lines 0]] ne {instance master x_um y_um}} {
+    fail "$spare_list does not begin with the header instance master x_um y_um"
+  }
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    if {![regexp {^\s*(spare_\S+)\s+(sg13g2_\w+)\s+-?[0-9]+\.[0-9]+\s+-?[0-9]+\.[0-9]+\s*$} $line -> name master]} {
+      fail "$spare_list line $number is not a spare cell line: $line"
+    } elseif {[dict exists $listed_cells $name]} {
+      fail "$spare_list line $number lists $name twice"
+    } else {
+      dict set listed_cells $name $master
+      if {[string match sg13g2_sdf* $master]} {
+        incr listed_flops
+      }
+    }
+  }
+}
+if {[dict size $spare_flops] != $listed_flops} {
+  fail "spare flip-flops: [dict size $spare_flops] in the database, $listed_flops in $spare_list"
+}
+if {[dict size $spare_cells] != [dict size $listed_cells]} {
+  fail "spare cells: [dict size $spare_cells] in the database, [dict size $listed_cells] in $spare_list"
+}
+dict for {name master} $listed_cells {
+  if {![dict exists $spare_cells $name]} {
+    fail "listed spare $name is not in the database"
+  } elseif {[dict get $spare_cells $name] ne $master} {
+    fail "spare $name is [dict get $spare_cells $name], the list gives $master"
+  }
+}
+dict for {name master} $spare_cells {
+  if {![dict exists $listed_cells $name]} {
+    fail "spare $name is not listed"
+  }
+}
+puts "scan: [dict size $spare_flops] spare flip-flops and [dict size $spare_cells] spare cells, $listed_flops and [dict size $listed_cells] in $spare_list"
 
 # SRAM INPUT REGISTERS
 # A reset in mid-write must not move an SRAM address or data pin, so every
@@ -353,5 +443,5 @@ foreach net [$block getNets] {
 if {[llength $failures]} {
   error "[llength $failures] targets missed on $placed_odb"
 }
-puts [format "TARGET PASS utilization %.2f%% at the floorplan, %.2f%% placed (%.2f%% over the whole core), %d flip-flops in 8 chains" \
-  $start_utilization $utilization $core_utilization $chained]
+puts [format "TARGET PASS utilization %.2f%% at the floorplan, %.2f%% placed (%.2f%% over the whole core), %d flip-flops in 8 chains, %d spare flip-flops in %d spare cells on no chain" \
+  $start_utilization $utilization $core_utilization $chained [dict size $spare_flops] [dict size $spare_cells]]

@@ -129,7 +129,17 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   if {$pass < $passes} {
     useful_skew eco$pass [expr {$settings eq "1.1" ? $useful_skew_target(eco) : 0.05}] 0.05 6 {}
   }
-  repair_timing -setup -setup_margin $setup_margin
+  # repair_timing stopped with RSZ-0074 on a fanout net of drain_point[19]
+  # whose incremental global route reached 7 of its 8 pins (run Z, pass 3).
+  # Only buffering builds trees from the global routes, so such a pass
+  # repairs setup by sizing alone, as the margin stage does.
+  if {[catch {repair_timing -setup -setup_margin $setup_margin} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "eco: pass $pass repairs setup by sizing alone after RSZ-0074"
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering
+  }
   repair_hold $hold_margin
   report_stage_timing $reports/5_2_eco_repair_timing_$pass.txt
 

@@ -100,6 +100,120 @@ foreach {net iterm load} $sram_nets {
 }
 set_max_transition [expr {0.9 * 2.507}] [current_design]
 set added [expr {$added + [buffer_long_nets margin $reports/5_3_margin_long_nets.rpt]}]
+
+# REGISTERS UNDER THE SETUP MARGIN
+# The last pass of the post-route repair adds no skew buffer, and the hold
+# repair and rerouting below took 16 ps from u_fft.imag_part[0][45] in run
+# Z. A register whose D has less than 0.08 ns therefore gets a buf_2 on its
+# clock pin if its Q paths have 0.3 ns to give and its D hold 0.2 ns, since
+# the buffer takes about 0.07 ns at the fast corner, where hold binds, and
+# hold is repaired to 0.085 ns below. Useful skew leaves every register on a
+# port path at the tree's arrival, because the port budgets count from the
+# mean arrival, so such a register gets one only if it arrives at most 0.1 ns
+# after the mean, and the buffer's 0.15 ns at most leave it inside the window
+# that sign-off allows (run Z: u_det.iq_high[20], the last flip-flop of a
+# chain).
+#
+# Sign-off holds the port registers to within 0.5 ns of the mean arrival,
+# and two of run Z's were 0.503 ns early at the slow corner
+# (u_pfb.real_by_high[0][10], 0.528 ns early by the arrivals here). A port
+# register more than 0.42 ns before the mean gets a buf_2 on its clock pin
+# too, with the same limits on its slack.
+foreach clock {clk hclk} {
+  set mean($clock) [mean_register_arrival $clock]
+}
+set ports [port_registers]
+set skew_added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [string match spare_* $name]} {
+    continue
+  }
+  lassign [register_slacks $name] setup_d setup_q hold_d
+  if {$setup_d eq "" || $setup_q < 0.3 || $hold_d < 0.2} {
+    continue
+  }
+  set clock_pin [sta::find_pin $name/CLK]
+  set clocks [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
+  if {[llength $clocks] != 1} {
+    continue
+  }
+  set arrival [get_property $clock_pin arrival_max_rise]
+  set port [dict exists $ports $name]
+  set short [expr {$setup_d < 0.08 && (!$port || $arrival <= $mean($clocks) + 0.1)}]
+  set early [expr {$port && $arrival < $mean($clocks) - 0.42}]
+  if {!$short && !$early} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [sta::find_net [[$clock_iterm getNet] getName]] -load_pins [list $clock_pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name skew_margin_$skew_added -net_name skew_net_margin_$skew_added
+  puts [format "margin: %s with setup %.3f ns at %.3f ns (mean %.3f ns%s) gets a skew buffer" \
+    $name $setup_d $arrival $mean($clocks) [expr {$port ? ", port path" : ""}]]
+  incr skew_added
+}
+puts "margin: $skew_added registers get a skew buffer"
+set added [expr {$added + $skew_added}]
+
+# LAUNCH REGISTERS ON LONG WIRES
+# A register that drives a long wire into a path under the setup margin
+# loses most of its clock-to-output there, and sizing cannot help, since
+# the scan flip-flop has no larger size (run Z: drain_point[19] drove 210 fF
+# in 0.82 ns into u_det.iq_high[20]). Such a register gets a buf_8 beside
+# it for its loads over 50 um away.
+sta::redirect_string_begin
+report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.05 -format short
+set text [sta::redirect_string_end]
+set launchers [dict create]
+foreach line [split $text \n] {
+  if {[regexp {^Startpoint: (\S+)} $line -> start_name]} {
+    set start [$block findInst [string map {[ \\[ ] \\]} $start_name]]
+    if {$start ne "NULL" && [[$start getMaster] isSequential] && [$start findITerm Q] ne "NULL"} {
+      dict set launchers $start_name $start
+    }
+  }
+}
+set launch_added 0
+dict for {start_name start} $launchers {
+  set output [$start findITerm Q]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net isDoNotTouch]} {
+    continue
+  }
+  sta::redirect_string_begin
+  report_net -digits 5 [get_full_name [sta::Pin_net [sta::find_pin [$output getName]]]]
+  set net_text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $net_text -> low high]} {
+    error "margin: no total capacitance for [$output getName]"
+  }
+  set load [expr {$high ne "" ? $high : $low}]
+  if {$load < 0.1} {
+    continue
+  }
+  lassign [$start getLocation] start_x start_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $start_x) + abs($y - $start_y) > 50 * $dbu} {
+      lappend far [sta::find_pin [$iterm getName]]
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net [$net getName]] -load_pins $far \
+    -location [list [expr {double($start_x) / $dbu}] [expr {double($start_y) / $dbu}]] \
+    -buffer_name launch_margin_$launch_added -net_name launch_net_margin_$launch_added
+  puts [format "margin: %s drives %.0f fF and gets a buffer for %d far loads" $start_name [expr {1000.0 * $load}] [llength $far]]
+  incr launch_added
+}
+puts "margin: $launch_added launch registers get a buffer"
+set added [expr {$added + $launch_added}]
 repair_timing -setup -setup_margin 0.05 -skip_buffering
 # At 1.1 hold keeps 35 ps more. Sign-off read run W's fast-corner hold at
 # +0.043 ns against a margin of 0.05, and with a margin of 0.065 the

@@ -8,6 +8,21 @@ read_verilog $build_dir/synth.v
 link_design $design
 read_constraints $root_dir/constraints/func.sdc
 
+# REVISION FIELD
+# The pairs of the revision field are kept from here on, because
+# repair_tie_fanout would replace each used tie cell with one named after its
+# load and leave the pair split.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {u_ahb.g_revision*.u_bit.u_tie_*} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+
 # ABC BUFFERS AND TIES
 # The tie cells are spread before remove_buffers, because one tie may drive
 # several buffers that feed several ports.

@@ -38,6 +38,13 @@ global_placement -density $place_density -timing_driven
 
 # SCAN CHAINS
 source $flow_dir/scan_stitch.tcl
+
+# SPARES AND REVISION FIELD
+# Both come after the chains are stitched, so that no spare flip-flop joins
+# a chain.
+source $flow_dir/revision_pairs.tcl
+source $flow_dir/spare_cells.tcl
+connect_supplies
 estimate_parasitics -placement
 
 write_db $build_dir/3_1_global.odb

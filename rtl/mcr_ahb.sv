@@ -24,7 +24,8 @@ module mcr_ahb (
   input  logic        bridge_reset_seen
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h4D43_5201;
+  localparam logic [23:0] IDENTIFIER = 24'h4D43_52;
+  localparam logic [7:0]  REVISION   = 8'h01;    // base-layer revision 0, metal revision 1
 
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam logic [1:0] SEQ    = 2'b11;
@@ -168,12 +169,20 @@ module mcr_ahb (
   // because the holding register behind it is stable only then.
   logic        gated_read_clk;
   logic [31:0] local_read_data;
+  logic [7:0]  revision;
+
+  // REVISION FIELD
+  for (genvar i = 0; i < 8; i++) begin : g_revision
+    mcr_revision_bit #(.VALUE(REVISION[i])) u_bit (
+      .value (revision[i])
+    );
+  end
 
   always_comb begin
     if (haddr[2]) begin
       local_read_data = {30'd0, bridge_reset_seen, bridge_ready};
     end else begin
-      local_read_data = IDENTIFIER;
+      local_read_data = {IDENTIFIER, revision};
     end
   end
 

@@ -14,6 +14,7 @@ trace_parser.add_argument("--cells", required=True, help="the kit's cell models,
 trace_parser.add_argument("--rtl", nargs="+", required=True, help="RTL files, for the synchronizer instances")
 trace_parser.add_argument("--sdc", required=True, help="shift mode constraints, for the ports held constant")
 trace_parser.add_argument("--clocks", nargs="+", default=["clk"] * 7 + ["hclk"], help="clock of each chain")
+trace_parser.add_argument("--spares", required=True, help="spare cell list written at global placement")
 trace_parser.add_argument("--table", required=True)
 trace_parser.add_argument("--chains", required=True, help="chain file to write")
 
@@ -37,13 +38,41 @@ CHAIN_PATTERN = re.compile(
     r"chain (\d+) scan_in (\S+) scan_out (\S+) clock (\S+) (rising|falling) length (\d+) inverted ([01])")
 FLOP_PATTERN = re.compile(r"(\d+) ([01]) (\S+)")
 
+# Spare cells are known by their prefix. Every input of a spare flip-flop is
+# tied low, so it stays in reset and on no clock.
+SPARE_PREFIX = "spare_"
+SPARE_HEADER = ["instance", "master", "x_um", "y_um"]
+SPARE_LINE = re.compile(r"(spare_\S+) (sg13g2_\w+) (-?\d+\.\d+) (-?\d+\.\d+)")
+SPARE_TIED_PINS = ("SCE", "SCD", "D", "CLK", "RESET_B")
+TIE_LOW = "sg13g2_tielo"
+
 
 def net_name(raw):
     raw = raw.strip()
     return raw[1:].strip() if raw.startswith("\\") else raw
 
 
+def read_spares(path):
+    if not os.path.isfile(path):
+        sys.exit(f"scan chains: no spare list at {path}")
+    lines = open(path).read().splitlines()
+    if not lines or lines[0].split() != SPARE_HEADER:
+        sys.exit(f"scan chains: {path}: the first line is not the header {' '.join(SPARE_HEADER)}")
+    spares = {}
+    for number, line in enumerate(lines[1:], 2):
+        match = SPARE_LINE.fullmatch(" ".join(line.split()))
+        if not match:
+            sys.exit(f"scan chains: {path} line {number}: not a spare cell line: {line}")
+        name, master = match.group(1), match.group(2)
+        if name in spares:
+            sys.exit(f"scan chains: {path} line {number}: {name} is listed twice")
+        spares[name] = master
+    return spares
+
+
 def trace():
+    spare_list = read_spares(args.spares)
+
     # CELL PIN DIRECTIONS
     outputs = defaultdict(set)
     module = None
@@ -116,11 +145,39 @@ def trace():
     def is_inverter(cell_type):
         return re.match(r"sg13g2_inv_", cell_type) is not None
 
-    scan_flops = {name for name, (cell_type, pins) in cells.items() if "SCD" in pins and "CLK" in pins}
+    flops = {name for name, (cell_type, pins) in cells.items() if "SCD" in pins and "CLK" in pins}
     problems = []
-    for name in sorted(scan_flops):
+    for name in sorted(flops):
         if cells[name][0] not in SCAN_CELLS:
             problems.append(f"{name} is a {cells[name][0]}, not a known scan flip-flop")
+    spare_flops = {name for name in flops if name.startswith(SPARE_PREFIX)}
+    scan_flops = flops - spare_flops
+
+    # SPARE CELLS
+    spare_cells = {name for name in cells if name.startswith(SPARE_PREFIX)}
+    listed_flops = {name for name, master in spare_list.items() if master in SCAN_CELLS}
+    spares_file = os.path.basename(args.spares)
+    if len(spare_flops) != len(listed_flops):
+        problems.append(f"spare flip-flops: {len(spare_flops)} in the netlist, {len(listed_flops)} in {spares_file}")
+    if len(spare_cells) != len(spare_list):
+        problems.append(f"spare cells: {len(spare_cells)} in the netlist, {len(spare_list)} in {spares_file}")
+    absent = sorted(set(spare_list) - spare_cells)
+    if absent:
+        problems.append(f"spare cells listed but not in the netlist: {len(absent)}, first {absent[0]}")
+    unlisted = sorted(spare_cells - set(spare_list))
+    if unlisted:
+        problems.append(f"spare cells in the netlist but not listed: {len(unlisted)}, first {unlisted[0]}")
+    for name in sorted(spare_cells & set(spare_list)):
+        if cells[name][0] != spare_list[name]:
+            problems.append(f"spare {name} is a {cells[name][0]}, {spares_file} lists a {spare_list[name]}")
+    untied = []
+    for name in sorted(spare_flops):
+        for pin in SPARE_TIED_PINS:
+            driver = drivers.get(cells[name][1].get(pin))
+            if driver is None or cells[driver[0]][0] != TIE_LOW:
+                untied.append(f"{name}/{pin}")
+    if untied:
+        problems.append(f"spare flip-flop pins not tied low: {len(untied)}, first {untied[0]}")
 
     # SOURCE PORTS
     # A clock is followed back through buffers, inverters and clock gates to
@@ -166,7 +223,7 @@ def trace():
             targets.append(("port", net, inversions))
         for load, pin in loads.get(net, []):
             cell_type, pins = cells[load]
-            if pin == "SCD" and load in scan_flops:
+            if pin == "SCD" and load in flops:
                 targets.append(("flop", load, inversions))
             elif depth < 16 and pin == "A" and (is_buffer(cell_type) or is_inverter(cell_type)):
                 output = pins.get("X", pins.get("Y"))
@@ -222,6 +279,9 @@ def trace():
             if kind == "port":
                 end = target
                 break
+            if target in spare_flops:
+                problems.append(f"chain {chain}: spare flip-flop {target} is in the chain")
+                break
             if target in in_chain:
                 problems.append(f"chain {chain}: {target} is already in chain {in_chain[target]}")
                 break
@@ -265,6 +325,8 @@ def trace():
             last = entry["members"][-1][0] if entry["members"] else ""
             table.write(f"{entry['chain']:<6}{entry['clock']:<7}{entry['length']:>7}{entry['inversions']:>10}  {last}\n")
         table.write(f"scan flip-flops {len(scan_flops)}, in chains {len(in_chain)}\n")
+        table.write(f"spare flip-flops {len(spare_flops)} ({len(listed_flops)} listed), spare cells {len(spare_cells)}"
+                    f" ({len(spare_list)} listed), spare flip-flop pins not tied low {len(untied)}\n")
         if scan_enable:
             table.write(f"scan enable {scan_enable[0]} active at {scan_enable[1]}\n")
         table.write(f"first synchronizer stages ({', '.join(sorted(set(sync_instances)))}, each NAME.stage[0]):\n")

@@ -6,12 +6,14 @@ database=$repo/build/flow/3_place.odb
 build=$repo/build/checks/scan
 netlist=
 chains=
+spares=
 
 while [ $# -gt 0 ]; do
   case $1 in
     --odb) database=$2; shift 2 ;;
     --netlist) netlist=$(realpath "$2"); shift 2 ;;
     --chains) chains=$(realpath "$2"); shift 2 ;;
+    --spares) spares=$(realpath "$2"); shift 2 ;;
     --build) build=$2; shift 2 ;;
     *) echo "scan_shift: unknown option $1"; echo "SCAN SHIFT FAIL"; exit 2 ;;
   esac
@@ -39,6 +41,11 @@ for model in "${models[@]}"; do
   [ -f "$model" ] || fail "missing model $model"
 done
 [ -z "$chains" ] || [ -s "$chains" ] || fail "no chain file at $chains"
+if [ -z "$spares" ]; then
+  [ -z "$netlist" ] || fail "a netlist needs its spare list (--spares)"
+  spares=$(dirname "$database")/spare_cells.txt
+fi
+[ -f "$spares" ] || fail "no spare list at $spares"
 mkdir -p "$build"
 
 # NETLIST
@@ -58,9 +65,25 @@ fi
 # The trace always runs on the netlist. Its own chain file is simulated
 # unless one is given.
 python3 $repo/scripts/scan_chains.py trace "$netlist" --cells $cells/sg13g2_stdcell.v --rtl $repo/rtl/*.sv \
-  --sdc $repo/constraints/shift.sdc --table "$build/chains.txt" --chains "$build/meuse_mcr_scan_chains.txt" \
+  --sdc $repo/constraints/shift.sdc --spares "$spares" --table "$build/chains.txt" --chains "$build/meuse_mcr_scan_chains.txt" \
   || fail "chain trace found problems, see $build/chains.txt"
 [ -n "$chains" ] || chains=$build/meuse_mcr_scan_chains.txt
+
+# MISSING SPARE
+# The trace must fail on a copy of the netlist without the first listed
+# spare flip-flop, against the unchanged spare list.
+spare=$(awk 'NR > 1 && $2 ~ /^sg13g2_sdf/ { print $1; exit }' "$spares")
+[ -n "$spare" ] || fail "$spares lists no spare flip-flop, so the missing spare case cannot run"
+awk -v spare="$spare" '$2 == spare { skip = 1 } !skip { print } /;[ \t]*$/ { skip = 0 }' "$netlist" > "$build/spare_missing.v"
+cmp -s "$netlist" "$build/spare_missing.v" && fail "$spare was not found in the netlist copy"
+status=0
+python3 $repo/scripts/scan_chains.py trace "$build/spare_missing.v" --cells $cells/sg13g2_stdcell.v --rtl $repo/rtl/*.sv \
+  --sdc $repo/constraints/shift.sdc --spares "$spares" --table "$build/chains_spare_missing.txt" \
+  --chains "$build/meuse_mcr_scan_chains_spare_missing.txt" > /dev/null 2>&1 || status=$?
+grep '^PROBLEM spare' "$build/chains_spare_missing.txt" 2>/dev/null || true
+[ $status -eq 1 ] && grep -q '^PROBLEM spare flip-flops:' "$build/chains_spare_missing.txt" \
+  || fail "the chain trace gave status $status on the netlist without $spare"
+echo "scan_shift: the trace of the netlist without $spare failed, as it must"
 echo "scan_shift: simulating the chains of $chains"
 
 # CELL MODELS
