@@ -285,8 +285,9 @@ ci-flow: $(FLOW)/3_1_global.odb
 	  $(OPENROAD) flow/check_targets.tcl 2>&1 | tee $(FLOW)/check_targets.log
 	signoff run signoff/meuse_mcr.toml --early $(FLOW)/3_1_global.odb 2>&1 | tee $(FLOW)/signoff_early.log
 
-# The target check must fail on a copy of the placed database from which one
-# spare flip-flop is removed, against the unchanged spare list.
+# The target check and the flow check must fail on a copy of the placed
+# database from which one spare flip-flop is removed, against the unchanged
+# spare list.
 .PHONY: target-check-spares
 target-check-spares: $(FLOW)/3_1_global.odb
 	SPARE_SOURCE_ODB=$(FLOW)/3_1_global.odb SPARE_REMOVED_ODB=$(FLOW)/check_targets_spare_missing.odb \
@@ -296,6 +297,11 @@ target-check-spares: $(FLOW)/3_1_global.odb
 	  grep "^TARGET FAIL" $(FLOW)/check_targets_bad.log || true; \
 	  test $$status -ne 0 && grep -q "^TARGET FAIL spare flip-flops:" $(FLOW)/check_targets_bad.log \
 	    || { echo "target-check-spares: the target check did not fail without a spare flip-flop"; exit 1; }
+	status=0; CHECK_ODB=$(FLOW)/check_targets_spare_missing.odb CHECK_MODE=shift SPARE_LIST=$(FLOW)/spare_cells.txt \
+	  $(OPENROAD) flow/check_flow.tcl > $(FLOW)/check_flow_bad.log 2>&1 || status=$$?; \
+	  grep "^CHECK FAIL" $(FLOW)/check_flow_bad.log || true; \
+	  test $$status -ne 0 && grep -q "^CHECK FAIL shift constraints: Warning: [0-9]* unclocked register pins, against" $(FLOW)/check_flow_bad.log \
+	    || { echo "target-check-spares: the flow check did not fail without a spare flip-flop"; exit 1; }
 
 # TESTBENCH AND MODEL
 include tb/bench.mk

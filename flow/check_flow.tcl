@@ -17,6 +17,46 @@ read_constraints $root_dir/constraints/$mode.sdc
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set findings [string trim [utl::teeStringEnd]]
+
+# SPARE FLIP-FLOPS
+# The spare flip-flops have their clock pins tied, so check_setup lists them
+# as unclocked. That finding is dropped only if it names exactly the clock
+# pins of the spare flip-flops in the build's spare list.
+set spare_list [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : "[file dirname $odb]/spare_cells.txt"}]
+if {![file exists $spare_list]} {
+  error "no spare list at $spare_list"
+}
+set spare_file [open $spare_list]
+set spare_clocks {}
+foreach line [lrange [split [string trim [read $spare_file]] \n] 1 end] {
+  if {[llength $line] != 4} {
+    error "spare list $spare_list: unparsed line '$line'"
+  }
+  if {[string match sg13g2_sdf* [lindex $line 1]]} {
+    lappend spare_clocks [lindex $line 0]/CLK
+  }
+}
+close $spare_file
+set kept {}
+set unclocked {}
+set in_unclocked 0
+foreach line [split $findings \n] {
+  if {[regexp {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
+    set in_unclocked 1
+    set unclocked_count $count
+    continue
+  }
+  if {$in_unclocked && [regexp {^\s+(\S+)$} $line -> pin]} {
+    lappend unclocked $pin
+    continue
+  }
+  set in_unclocked 0
+  lappend kept $line
+}
+if {[llength $unclocked] > 0 && ([lsort $unclocked] ne [lsort $spare_clocks] || $unclocked_count != [llength $spare_clocks])} {
+  lappend kept "Warning: [llength $unclocked] unclocked register pins, against [llength $spare_clocks] spare flip-flops in $spare_list"
+}
+set findings [string trim [join $kept \n]]
 if {$findings ne ""} {
   lappend failures "$mode constraints: [lindex [split $findings \n] 0]"
 }
