@@ -318,3 +318,85 @@ Each finding is covered by a check in the flow or by a run of the Release 1.1 re
      - ``SETTINGS`` selects a build folder of its own, and every stamp names the settings; CI runs the flow checks with both.
      - CI (``make ci``), and the check that ``SETTINGS=1.0.1`` gives release 1.0.1's synthesized netlist and globally placed database byte for byte
      - met: the netlist and ``3_1_global.odb`` have the SHA-256 of release 1.0.1's build, and CI passed with both settings in 7 min 10 s
+
+Review of Release 1.1
+---------------------
+
+Release 1.1 was read as a hand-off after its release build.
+The findings below are covered by Release 1.2 and Release 1.2.1 (run record Release 1.2 runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 25 22 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - Q1
+     - No logic of the block can be changed once the base layers are made, because the layout has no spare cells, and firmware cannot tell one metal revision from another, because the revision byte of ``ID`` is a constant that synthesis folds into the read logic.
+     - high
+     - Spare-cell groups within 150 um of every register (specification, Spare cells), and a revision field of eight tie pairs that a metal edit can swap (specification, Revision field).
+     - the finish stage's spare check, the target check, the chain trace and the scan shift, and Release 1.2.1, which changes the field by metal alone
+     - met in run Z: 66 groups with 990 spare cells, every register within 146.8 um of one; run Z1 changed ``ID`` from 0x4D435201 to 0x4D435202 with ``frozen`` passing on the base layers
+   * - Q2
+     - Release 1.1's three missed clock-plan targets (``clk`` skew, mean arrival and the skew-buffer count) were stated in the README but not listed in ``signoff/pending``.
+     - medium
+     - Each stands in ``signoff/pending`` under a key without a colon, with its best figure and what limits it, until a run meets it.
+     - ``signoff/pending`` and the README's pending list
+     - met: three rows, carried into Release 1.2 and 1.2.1
+   * - Q3
+     - The capture cycle of scan is no constrained mode, and the figure behind the rule of one clock pulse per capture comes from Release 1.0.1.
+     - medium
+     - A ``capture`` mode in sign-off, and a project script that measures hold between the clocks with both pulsed on one edge.
+     - sign-off's ``capture`` mode at every corner, and ``make capture-hold`` on the routed database
+     - met in run Z: ``capture`` passes at every corner (hold +0.067 ns and removal +0.159 ns at fast), and with both clocks on one edge none of the 92 endpoints between them misses hold (+0.053 ns at fast)
+
+Review of the Release 1.2 plan
+------------------------------
+
+The plan for spare cells, the revision field, the capture mode and the metal-only revision was reviewed before its first build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 25 22 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - The floorplan's ``repair_tie_fanout`` replaces each used tie cell with a new one named after its load and deletes the original, which leaves a revision pair split.
+     - high
+     - The pairs are ``dont_touch`` from the netlist's first read in the floorplan, and the placement script fails if a pair is missing.
+     - ``flow/revision_pairs.tcl``, which finds all 16 cells by name after global placement, and the cell census
+     - met in run Z: all 16 cells kept their names to the routed database, which ``make cell-census`` counts as ``revision_tie``
+   * - E2
+     - Clock groups in the capture mode would fail sign-off's ``constrained`` check, which accepts exclusive groups only behind a clock mux, and would drop the real setup path from a shift edge of one clock to the capture pulse of the other.
+     - high
+     - Hold alone is cut between the registers of the two clocks, by ``set_false_path -hold`` in each direction, and setup stays timed.
+     - sign-off's ``constrained``, ``exceptions`` and ``slack`` in ``capture``
+     - met in run Z: ``constrained``, ``exceptions`` and ``slack`` pass in ``capture``, with setup +35.97 ns at slow
+   * - E3
+     - The spare flip-flops are on no chain, so the project's scan checks would fail on them or count them into the chains.
+     - medium
+     - The target check, the chain trace and the scan shift count them apart by their ``spare_`` prefix against the spare list of the build, and each fails on a database or netlist without one spare flip-flop.
+     - ``make target-check-spares`` in CI, the negative step of the chain trace in ``make views`` and of ``scripts/scan_shift.sh``
+     - met in run Z: the three checks pass with 132 spare flip-flops apart, and each failed on the copy without one (131 against the list's 132)
+   * - E4
+     - A plain incremental ``detailed_route`` also moves neighbouring wires and clock trunks, and lowering the top layer on a routed database stops at the old guides (DRT-0155).
+     - high
+     - The changed nets are routed in a scratch session read from the DEF, with every other net made special, and their wiring is spliced into the patched database.
+     - the held-net comparison of the ECO stage and the layer comparison of the two streams
+     - met in run Z1: 48,950 of 48,950 other nets are the same DEF text, and the masks that changed are Metal1 to Metal3 with Via1 and Via2
+   * - E5
+     - A sign-off run of the ECO configuration with ``--record`` would overwrite Release 1.2's figures, and one without a folder of its own would empty Release 1.2's.
+     - medium
+     - ``signoff/meuse_mcr_eco.toml`` names the design ``meuse_mcr``, runs only with ``--out build/signoff/eco_1.2.1``, and never with ``--record``.
+     - the ``eco-signoff`` and ``eco-function`` targets
+     - met in run Z1: its sign-off ran in ``build/signoff/eco_1.2.1``, and ``record`` passed against run Z's rows
+

@@ -825,6 +825,13 @@ Both sets build from the same RTL with the same outline, keep-out, pin positions
      - none
      - tried after the tree and not kept: it resized 674 cells for 0.4 mW of estimated power, took the slow-corner setup slack from +0.051 to +0.031 ns, and turned buffers of the reset distribution into ``sg13g2_dlygate4sd3_1`` cells, 1.4 ns each once routed
 
+From Release 1.2 both settings share three steps of the margin stage that take the last setup misses on the routed database, and a fallback of the post-route repair.
+They act only where a path misses the margin, so a layout that meets it is left as it was.
+
+- A register whose D has less than 0.08 ns of setup gets a ``buf_2`` on its clock pin, if its Q paths have 0.3 ns and its D hold 0.2 ns to give. A register on a port path gets one only while it arrives at most 0.1 ns after the mean arrival of its clock, and also when it arrives more than 0.42 ns before it, since sign-off holds port registers to 0.5 ns of the mean.
+- A register that drives over 100 fF into a path under 0.05 ns gets a ``buf_8`` beside it for its loads more than 50 um away, because the scan flip-flop has no larger size.
+- A pass of the post-route repair that stops with RSZ-0074 (a global route that misses a pin) repairs setup by sizing alone.
+
 Floorplan
 ---------
 

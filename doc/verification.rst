@@ -547,3 +547,47 @@ Its entries cover these cases:
    * - 255
      - 1000, 0, 15
      - written at step 4 as 2000, 14, 15, next slot at step 5
+
+Spare cells, revision field and metal revision
+----------------------------------------------
+
+Release 1.2 adds project checks that sign-off does not make, and each one is run once on a bad input that it must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Where it runs
+     - What it holds
+     - Bad input that must fail
+   * - Spare coverage (``flow/spare_report.tcl``)
+     - finish stage
+     - every register within 150 um of a spare group's centre
+     - the same database at a radius of 20 um
+   * - Target check, scan section
+     - CI, ``make ci-flow``
+     - every functional flip-flop in a chain, every spare flip-flop in none with its pins on tie-low nets, and the spare counts of the build's spare list
+     - ``make target-check-spares``, a copy of the placed database without one spare flip-flop
+   * - Flow check (``flow/check_flow.tcl``), unclocked pins
+     - CI, ``make ci-flow``
+     - the only unclocked register pins are the tied clock pins of the spare flip-flops in the spare list
+     - ``make target-check-spares``, the same copy without one spare flip-flop, in ``shift``
+   * - Chain trace (``scripts/scan_chains.py``)
+     - ``make views``, ``scripts/scan_shift.sh``
+     - the chains of the netlist view, with the spares counted apart against the spare list
+     - the netlist view without one spare flip-flop
+   * - Capture hold between the clocks (``make capture-hold``)
+     - on a routed database, by hand
+     - hold from ``hclk`` to ``clk`` and back with both clocks on one edge, one corner per session
+     - a missing SPEF
+   * - Held nets of the metal revision (``scripts/eco_revision.py held``)
+     - ``make eco-revision``
+     - every net that the ECO did not touch has the DEF text of the start
+     - ``tests/cases/eco_moved.def``, in which an untouched net moved
+   * - Masks of the metal revision (``scripts/eco_layers.py``)
+     - ``make eco-revision``
+     - the masks that changed between the two streams, and none of the base layers
+     - the streams of ``tests/cases/eco_start.def`` and ``eco_moved.def``, in which a cell moved
+
+The function checks of Release 1.2.1 (``make eco-function``) run sign-off's ``design``, ``bench``, ``coverage`` and ``mutants`` on the patched copy of the sources, and CI runs them.
+The patched RTL with the unpatched testbench fails its bench check with ``ID: read 0x4d435202, expected 0x4d435201``, which shows that the testbench reads the revision field.

@@ -299,9 +299,38 @@ Hold, overflow and DRC count are given once a run reaches the stage that measure
      - 0 DRC markers
      - 1,179,791 (cells and macros)
      - Release 1.1 runs
-
+   * - Z
+     - Release 1.2 RTL (revision field), spares, capture mode; stage by stage, margin stage as in 40322f8
+     - routed, three repair passes (the third by sizing after RSZ-0074), margin, filled, GDS, views; SIGNOFF OPEN on the two power goals
+     - +0.055 (sign-off)
+     - 0
+     - 0.067 fast
+     - 0
+     - 0 DRC markers
+     - 1,205,143 (cells and macros)
+     - Release 1.2 runs
+   * - Z1
+     - Release 1.2.1 ECO on Z (two revision bits moved)
+     - patched, two nets routed with every other wire held, GDS, views; SIGNOFF OPEN on the two power goals, ``frozen`` passing
+     - +0.055 (sign-off)
+     - 0
+     - 0.067 fast
+     - 0
+     - 0 DRC markers
+     - as Z
+     - Release 1.2 runs
+   * - AA
+     - 40322f8, clean ``make signoff`` in one go, Release 1.2 and then 1.2.1
+     - routed, filled, GDS, views, sign-off of both; SIGNOFF OPEN on the two power goals, every database equal to Z's and Z1's
+     - +0.055 (sign-off)
+     - 0
+     - 0.067 fast
+     - 0
+     - 0 DRC markers
+     - 1,205,143 (cells and macros)
+     - Release 1.2 runs
 The records are First placed runs (runs A to E), Placement closure (run F), First routed run (run G), Setup at global route (why run G lost setup at global route) and Second routed pass (runs H and I).
 The sign-off runs on run G are recorded in First full sign-off run, the one on run I in Second full sign-off run, and the one on run J in Sign-off of run J.
 Runs J, K and L, and the tree and global-route trials that led to them, are in Closure pass: run J.
 Runs M1 to M3 and run N are in Closure pass: useful skew and long nets, and the release run on run N in Release 1.0 runs.
-Run O and the build of Release 1.0.1 are in Release 1.0.1 runs, and runs Q to W and the build of Release 1.1 in Release 1.1 runs.
+Run O and the build of Release 1.0.1 are in Release 1.0.1 runs, runs Q to W and the build of Release 1.1 in Release 1.1 runs, and runs Z and Z1 and the builds of Release 1.2 and 1.2.1 in Release 1.2 runs.

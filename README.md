@@ -4,56 +4,109 @@ Meuse-MCR is the 64-channel polyphase channelizer and SFD sniffer of a Wi-SUN FA
 It splits the 25.6 MS/s receive stream into 64 channels of 400 kS/s on the North American 400 kHz plan, looks for either FAN SFD in every channel, follows 256 neighbors' channel hopping, and steers up to eight detected channels to the demodulator slots with a timestamped start record.
 It is one flat hard macro in IHP SG13G2 at 140.8 MHz, with eight single-port SRAM macros and about 31,000 standard cells.
 
-![Routed layout of run X](runs/images/routed_run_x.png)
+![Routed layout of run Z](runs/images/routed_run_z.png)
 
-The picture is the routed and filled block of run X, the candidate of Release 1.1, drawn by `scripts/layout_image.py` and reduced to half size. The clean build of Release 1.1, run Y, gave the same layout.
+The picture is the routed and filled block of run Z, the candidate of Release 1.2, drawn by `scripts/layout_image.py` and reduced to half size.
 The northwest corner is the keep-out for the chip's PLL.
 
-Release 1.1 is commit b839620. It lowers the power on the sustained workload from 63.2 to 52.3 mW with the RTL, outline, keep-out, pins and macro placement of Release 1.0.1, and changes only the settings of synthesis, the clock tree, useful skew and repair (run record Release 1.1 runs).
-Its build, run Y, is `make signoff` in a clean clone of that commit, in one go with no override. It ended with SIGNOFF PASS (29 checks passing, `lock` not applicable in the clone), the scan shift and the four-state run passing, and `signoff run --release` on the same database passed all 30 checks (run record Release 1.1 runs).
-The pending list `signoff/pending` is empty.
+Release 1.2 adds to Release 1.1 what a metal fix needs: 66 groups of spare cells within 150 um of every register, a revision field in the low byte of `ID` that metal can change, and a timed scan capture mode. Release 1.2.1 is its first metal-only revision, which raises the metal revision from 1 to 2 by moving two revision bits to the other tie cell of their pairs (run record Release 1.2 runs).
+The views that go to the chip are Release 1.2.1's, in `build/flow_1.2.1/views`; Release 1.2 is rebuilt by `make` into `build/flow`, and `make signoff` builds both.
+The release build, run AA, is `make signoff` in a clean clone of 40322f8, in one go with no override: 93 minutes 48 seconds for both releases. Release 1.2 ended SIGNOFF OPEN with 28 checks passing and `goals` open on its two pending rows (`lock` is not applicable in a clone without the lock), Release 1.2.1's configuration did the same with 29 passing, `frozen` and `record` among them, and the four-state run and both scan shifts passed. Every stage database, DEF and netlist of run AA, of Release 1.2.1 too, has the SHA-256 of run Z's and Z1's. `signoff run --release` on run AA's databases gave SIGNOFF FAIL on `goals` alone, 29 checks passing for Release 1.2 and 30 for Release 1.2.1, because a release may not hold the power rows open.
+
+Neither release is signed off at the project's own power goals, so sign-off ends SIGNOFF OPEN and `--release` does not pass.
+The pending list `signoff/pending` holds five rows.
+Two are sign-off goals that Release 1.2 misses: power on the workload 54.14 mW against 53.0 mW, and clock power 13.06 mW against 12.0 mW (run Z), because its post-route repair needed 1,159 skew buffers against Release 1.1's 721.
+Three are the clock-plan targets of Release 1.1 that no run has met, under keys without a colon, with the best figure of run X: `clk` skew at typical 1.027 ns against 0.50 ns, mean arrival 1.495 ns against 1.351 ns, and 721 skew buffers against 150.
+Every locked limit is met.
 
 ## Targets and results
 
-The figures come from sign-off's recorded run on run X, the candidate of Release 1.1, whose figures are in `runs/signoff.csv`, unless the row names another source.
+The figures come from sign-off's recorded run on run Z, the candidate of Release 1.2, whose figures are in `runs/signoff.csv`, unless the row names another source.
 Sign-off times the flat block with its own extraction at every corner and 5% OCV.
+Release 1.2.1 gave the same figures, since it changes two nets (see Release 1.2.1 below).
 
 | Target | Measured | Source | State |
 |---|---|---|---|
-| Compute clock 140.8 MHz (7.102 ns), setup uncertainty 210 ps, slow corner | setup WNS +0.055 ns, no failing endpoint | sign-off of run X | met |
-| Fabric clock 64 MHz, setup uncertainty 470 ps | +4.169 ns (path group `hclk`, slow corner) | sign-off of run X, timing report | met |
-| Hold 50 ps, slow and fast corners | +0.192 ns slow, +0.130 ns typical, +0.085 ns fast | sign-off of run X | met |
-| Scan shift at 20 MHz on both clocks, every port 10 ns | setup and recovery +35.68 ns at slow, hold +0.085 ns and removal +0.230 ns at fast | sign-off of run X, timing report | met |
-| Port budgets (samples 3.2, time base 3.9, releases 2.8, slots 2.8, AHB 7.8 ns) | `sdc`, `constrained` and `exceptions` pass | sign-off of run X | met |
-| Frame period 352 clocks | 352 | sign-off of run X, `test=workload` | met |
-| Detect latency at most 8 clocks, always the same | 8, spread 0, and the run passes on the routed netlist | sign-off of run X, `test=workload` | met |
-| End-to-end latency one constant | 380 clocks, spread 0 | sign-off of run X, `test=workload` | met |
-| Outline 3:2 | die 1760.64 x 1173.76 um (1.5000), 2,066,569 um2 | sign-off of run X | met |
-| Starting utilization 53% (cells and macros over the core less the keep-out) | 53.05% at the floorplan (our script), `utilisation_pct` 58.41 once routed | target check in CI, sign-off of run X | met |
-| Planned size about 31,000 cells | 30,805 cells without buffers and ties (31,796 with them) | sign-off of run X | met |
-| Static IR drop 3% per rail | 0.11% (1.34 mV) on the worse rail, at 52.3 mW | sign-off of run X | met |
-| Slew, capacitance and fanout limits, a buffer at every port | no miss | sign-off of run X | met |
-| Clock-pin slew at most 150 ps at typical | 122.5 ps worst | sign-off of run X | met |
-| DRC clean (IHP, no waiver) | 0 markers | sign-off of run X | met |
-| LVS clean | passes | sign-off of run X | met |
-| Signals on Metal2 to Metal5, no antenna violation | 0 router and 0 antenna violations | sign-off of run X | met |
-| Coverage 90% of lines and branches | 99.7% and 98.4% | sign-off of run X | met |
-| Mutants (85% of 30, 70% of 20 in control) | 100% and 95% | sign-off of run X | met |
-| Power on the workload at most 53.0 mW (Release 1.1) | 52.33 mW | sign-off of run X | met |
-| Clock network power at most 12.0 mW (Release 1.1) | 11.68 mW | sign-off of run X | met |
-| Setup at slow and hold at fast at least +0.050 ns (Release 1.1) | +0.055 ns and +0.085 ns | sign-off of run X | met |
-| Shift removal at fast no worse than +0.066 ns (Release 1.1) | +0.230 ns | sign-off of run X, timing report | met |
-| `clk` skew over all registers at most 0.50 ns at typical (Release 1.1) | 1.027 ns (latest `coef_read_data[10]`, which the skew step delayed) | project's clock report of run X | missed |
-| `clk` mean register arrival at most 1.351 ns at typical (Release 1.1) | 1.495 ns | project's clock report of run X | missed |
-| At most 150 skew buffers (Release 1.1) | 721 | `make cell-census` on run X | missed |
+| Compute clock 140.8 MHz (7.102 ns), setup uncertainty 210 ps, slow corner | setup WNS +0.055 ns, no failing endpoint | sign-off of run Z | met |
+| Fabric clock 64 MHz, setup uncertainty 470 ps | +3.794 ns (path group `hclk`, slow corner) | sign-off of run Z, timing report | met |
+| Hold 50 ps, slow and fast corners | +0.179 ns slow, +0.121 ns typical, +0.067 ns fast | sign-off of run Z | met |
+| Scan shift at 20 MHz on both clocks, every port 10 ns | setup and recovery +35.97 ns at slow, hold +0.067 ns and removal +0.159 ns at fast | sign-off of run Z, timing report | met |
+| Scan capture at 20 MHz, one clock pulse per capture (project's mode) | setup and recovery +35.97 ns at slow, hold +0.067 ns and removal +0.159 ns at fast | sign-off of run Z, timing report | met |
+| Port budgets (samples 3.2, time base 3.9, releases 2.8, slots 2.8, AHB 7.8 ns) | `sdc`, `constrained` and `exceptions` pass | sign-off of run Z | met |
+| Frame period 352 clocks | 352 | sign-off of run Z, `test=workload` | met |
+| Detect latency at most 8 clocks, always the same | 8, spread 0, and the run passes on the routed netlist | sign-off of run Z, `test=workload` | met |
+| End-to-end latency one constant | 380 clocks, spread 0 | sign-off of run Z, `test=workload` | met |
+| Outline 3:2 | die 1760.64 x 1173.76 um (1.5000), 2,066,569 um2 | sign-off of run Z | met |
+| Starting utilization 53% (cells and macros over the core less the keep-out) | 53.08% at the floorplan (our script), `utilisation_pct` 59.67 once routed with the spares | target check in CI, sign-off of run Z | met |
+| Planned size about 31,000 cells | 30,804 logic cells (31,815 from synthesis, before the 990 spare cells) | sign-off of run Z | met |
+| Static IR drop 3% per rail | 0.11% (1.38 mV) on the worse rail, at 54.1 mW | sign-off of run Z | met |
+| Slew, capacitance and fanout limits, a buffer at every port | no miss | sign-off of run Z | met |
+| Clock-pin slew at most 150 ps at typical | 119.0 ps worst | sign-off of run Z | met |
+| Port registers within 0.5 ns of the mean arrival | 0.562 ns worst over every mode and corner as sign-off records it, with no port register over its limit | sign-off of run Z, `clocks` | met |
+| DRC clean (IHP, no waiver) | 0 markers | sign-off of run Z | met |
+| LVS clean | passes | sign-off of run Z | met |
+| Signals on Metal2 to Metal5, no antenna violation | 0 router and 0 antenna violations | sign-off of run Z | met |
+| Coverage 90% of lines and branches | 99.7% and 98.4% | sign-off of run Z | met |
+| Mutants (85% of 30, 70% of 20 in control) | 96.7% and 95% | sign-off of run Z | met |
+| Spare cells within 150 um of every register, none in the keep-out or a macro channel | 66 groups, farthest register 146.8 um | finish stage's spare check on run Z | met |
+| Revision field changeable by metal alone | Release 1.2.1 changed Metal1 to Metal3 and Via1 and Via2 only, `frozen` passes | sign-off of run Z1 | met |
+| Power on the workload at most 53.0 mW (Release 1.1 goal, kept) | 54.14 mW | sign-off of run Z | missed, pending |
+| Clock network power at most 12.0 mW (Release 1.1 goal, kept) | 13.06 mW | sign-off of run Z | missed, pending |
+| Setup at slow and hold at fast at least +0.050 ns (Release 1.1 goal, kept) | +0.055 ns and +0.067 ns | sign-off of run Z | met |
+| Shift removal at fast at least +0.066 ns | +0.159 ns | sign-off of run Z, timing report | met |
+| `clk` skew over all registers at most 0.50 ns at typical (Release 1.1) | 1.190 ns (run X: 1.027 ns) | project's clock report | missed, pending |
+| `clk` mean register arrival at most 1.351 ns at typical (Release 1.1) | 1.663 ns (run X: 1.495 ns) | project's clock report | missed, pending |
+| At most 150 skew buffers (Release 1.1) | 1,162 (run X: 721) | `make cell-census` | missed, pending |
 
-The last three targets belong to the clock tree and skew plan of Release 1.1 and have no sign-off figure, so they are not in the pending list.
-Three tree families and eleven variants (tree study), limits of 150 and 600 skew buffers (runs U and V) and none (run W) were tried; the run record gives each figure and what limits it.
+Sign-off's `port_skew_ns` figure, 0.562 ns, is the largest over the modes and corners with their own limits, and the item of every mode and corner passed.
+
+## Release 1.2 and Release 1.2.1
+
+The table compares Release 1.1 (run X), Release 1.2 (run Z) and Release 1.2.1 (run Z1, the ECO on run Z's routed database).
+Power, slack, cells, area and wire come from sign-off, the spares and cell classes from `make cell-census` and the finish stage's spare check, and the masks from the ECO's layer comparison of the two streams.
+
+| Figure | Release 1.1 (run X) | Release 1.2 (run Z) | Release 1.2.1 (run Z1) |
+|---|---|---|---|
+| Power, workload at typical | 52.33 mW | 54.14 mW | 54.14 mW |
+| Clock / sequential / combinational / macro | 11.68 / 16.53 / 9.47 / 14.65 mW | 13.05 / 16.59 / 9.85 / 14.65 mW | the same |
+| Internal / switching / leakage | 39.95 / 12.38 / 0.011 mW | 41.18 / 12.95 / 0.012 mW | the same |
+| Spare cells (of them ties), their power | none | 990 (264), 0.18 uW of leakage | the same cells |
+| Revision field, `ID` | constant, 0x4D435201 | eight tie pairs, 0x4D435201 | 0x4D435202 |
+| Cells from synthesis / logic cells | 31,796 / 30,805 | 31,815 / 30,804 | the same |
+| Cell area (sign-off) | 737,189 um2 | 762,542 um2 | the same |
+| Skew buffers / hold cells | 721 / 1,871, and 7 delay cells at `hclk`'s root | 1,162 / 2,188, and 8 delay cells at `hclk`'s root | the same |
+| Setup, func: slow / typical / fast | +0.055 / +1.940 / +2.308 ns | +0.055 / +1.865 / +2.273 ns | the same |
+| Hold, func: slow / typical / fast | +0.192 / +0.130 / +0.085 ns | +0.179 / +0.121 / +0.067 ns | the same |
+| Shift at fast: hold / removal | +0.085 / +0.230 ns | +0.067 / +0.159 ns | the same |
+| Capture at fast: hold / removal | not timed | +0.067 / +0.159 ns | the same |
+| Both test clocks on one edge, hold at fast, `hclk` to `clk` / back | not measured | +0.053 / +0.096 ns (`make capture-hold`) | not measured |
+| `clk` at typical: mean arrival, skew | 1.495 ns, 1.027 ns | 1.663 ns, 1.190 ns | the same |
+| Wire length | 2,469,708 um | 2,519,851 um | two nets rerouted |
+| `utilisation_pct` | 58.41 | 59.67 | 59.67 |
+| Masks changed from the release before | every layer | every layer | Metal1, Via1, Metal2, Via2, Metal3 |
+
+What Release 1.2 cost, and why:
+- The sixteen tie cells of the revision field changed ABC's input, and its mapping of the rest of the logic moved a little, so the placement and the tree came out differently.
+  The tree gave the gated branch of `drain_point` about 0.6 ns more insertion than in Release 1.1, and setup after routing started from -0.365 ns against -0.294 ns.
+- The post-route repair then needed 1,159 skew buffers against 721 (1,162 with the margin stage's), which is the 1.4 mW of extra clock power, and its third pass stopped with RSZ-0074 on a fanout net of `drain_point[19]`; a pass that meets it now repairs by sizing alone.
+- The margin stage took the last setup misses on the routed database: skew buffers on eight registers under 0.08 ns, one on three port registers that sign-off read 0.503 ns early at slow, and a `buf_8` beside `drain_point[19]` for its 180 um wire.
+- The spare cells cost nothing measurable: their inputs are tied, so sign-off's power report gives them leakage alone.
+- Power was not attempted again within this release, so both power goals stay pending with run Z's figures.
+
+### Release 1.2.1
+
+Release 1.2.1 sets the revision field to 0x02 (base-layer revision 0, metal revision 2).
+`eco/revision_rtl.patch` and `eco/revision_bench.patch` are applied by `make` to a copy of the RTL and the testbench in `build/eco_1.2.1/src`, which is synthesized there; the project's own RTL and testbench stay as they are, so `make` still rebuilds Release 1.2.
+The ECO stage (`flow/eco_revision.tcl`, `make eco-revision`) reads Release 1.2's routed database, moves the reader pins of bits 0 and 1 to the other cell of their pairs by reconnection alone, and routes the two nets that gain a reader in a scratch session from the DEF in which every other net is special, so that no other wire moves; their wiring is then spliced into the patched database.
+No cell is added, removed, moved or resized, and the DEF of every other net is the same text as Release 1.2's (48,950 nets compared).
+The two nets that lose their reader lose their wires, which Release 1.2 had routed up to Metal3, so the masks that change are Metal1, Via1, Metal2, Via2 and Metal3, while the base layers and every mask from Via3 up are Release 1.2's.
+`signoff/meuse_mcr_eco.toml` judges it with the same locked limits, the patched RTL and netlist, and a `[frozen]` table that keeps the base layers, pins and outline of Release 1.2 and freezes Via3 to TopMetal2; it runs only with `--out build/signoff/eco_1.2.1` and never with `--record`.
+In run AA the ECO of the clean build gave the same database and DEF as run Z1, with 48,950 of 48,950 held nets unchanged and the same five masks.
 
 ## Release 1.1
 
-Release 1.1 is commit b839620, and `make` now builds its settings (`SETTINGS=1.1`, build folder `build/flow`).
-`make SETTINGS=1.0.1` builds with release 1.0.1's settings in `build/flow_1.0.1`; through global placement it gave release 1.0.1's netlist and database byte for byte when we compared them, CI runs the flow checks with both settings, and release 1.0.1 itself is rebuilt from its commit e6963e7 with `make signoff`.
+Release 1.1 is commit b839620, whose settings `make` still builds by default (`SETTINGS=1.1`, build folder `build/flow`), and Release 1.2 keeps them.
+At Release 1.1, `make SETTINGS=1.0.1` gave release 1.0.1's netlist and database byte for byte through global placement when we compared them; release 1.0.1 itself is rebuilt from its commit e6963e7 with `make signoff`.
 
 - `make signoff` in a clean clone of b839620 ran every stage from synthesis to the views and sign-off in one go, with no override, in 72 minutes 59 seconds.
 - It ended SIGNOFF PASS with 29 checks passing (`lock` is not applicable in a clone without the lock beside it), its scan shift and four-state runs passed, and `signoff run signoff/meuse_mcr.toml --release` on the same database gave SIGNOFF PASS with 30 checks passing. Its routed database and DEF have the same SHA-256 as run X's.
@@ -125,29 +178,34 @@ The die margins make the die exactly 3:2 within the area fixed at RTL freeze (2,
 | Core | 1740.48 | 1160.46 | 2,019,757 |
 | Keep-out, from the die's northwest corner | 300.20 | 295.86 | 88,817 |
 
-Later RTL changes each need a reason from a report, a review finding or a failing test, and there has been none since the freeze.
+Later RTL changes each need a reason from a report, a review finding or a failing test. Release 1.2 made the only one so far: the low byte of `ID` comes from the eight tie pairs of the revision field (Meuse-MCR design review, finding Q1), with its value unchanged.
 
 ## What is closed and what is open
 
 Closed:
 - the specification, interface, review table and integration notes
-- the RTL of every unit at full size, frozen, with eight SRAM macros, clock gates and synchronizers behind wrappers
+- the RTL of every unit at full size, frozen but for the revision field, with eight SRAM macros, clock gates, synchronizers and revision pairs behind wrappers
 - the testbench (eleven runs, all passing, with the least wait states of every bridge access and restarts at 48 points of the frame) and the bit-exact reference model with its case files
-- every sign-off check on run X, the candidate of Release 1.1, and on run Y, the clean `make signoff` of Release 1.1
-- the flow from synthesis to GDS and the hand-off views, with the keep-out, macro placement, pins, the supply grid, scan flip-flops, eight placement-ordered chains, useful skew after the datapath repair at the tree, at global route and after routing, three repair passes after routing on sign-off's own extraction, and a last stage for nets near their limits and for the balance of the test clocks
-- the four-state Icarus run of the RTL and the scan shift simulation through every chain of the routed netlist, which checks every flip-flop's position against the chain file of the views
+- every sign-off check on run Z, the candidate of Release 1.2, and on run Z1, its metal revision 1.2.1, except the two power goals below
+- the flow from synthesis to GDS and the hand-off views, with the keep-out, macro placement, pins, the supply grid, scan flip-flops, eight placement-ordered chains, the revision pairs and 66 spare groups placed after global placement, useful skew after the datapath repair at the tree, at global route and after routing, three repair passes after routing on our extraction, and a margin stage that takes the last setup misses
+- the metal-only ECO of Release 1.2.1, with its patches, its held routing and its own sign-off configuration with a `[frozen]` table
+- the capture mode in sign-off, and the hold between the test clocks with both on one edge measured on run Z
+- the four-state Icarus run of the RTL and the scan shift simulation through every chain of the routed netlist, with the spare flip-flops counted apart
 - antenna figures on every signal pin of the abstract, and the scan chain file with the test protocol in the integration notes
-- review findings C1 to C11 (Meuse-MCR design review), with C2 partly met as below
+- review findings C1 to C11, P1 to P5, Q1 to Q3 and E1 to E5 (Meuse-MCR design review)
 
 Open or noted:
-- two mutants (`u_steer.frame_time` without its reset, `u_fft.point_active` stuck at 1) change no port behaviour that the documents define, by our reading and our runs, and stay listed without a proof (Meuse-MCR verification)
-- after routing, four SRAM clock pins arrive 0.27 to 0.69 ns after their earliest capture register at the slow corner (FFT memories 0 and 1, the coefficient and the filter history), against the clock plan, while every read path meets setup and hold; the move up the tree stops where the next net's slew would pass 200 ps (specification, Clock plan)
-- 721 skew buffers clock registers that miss setup late on purpose, so the tree's skew (1.027 ns at typical, 1.695 ns at slow) is not a balance figure, and Release 1.1's targets of 0.50 ns of skew, 1.351 ns of mean arrival and 150 skew buffers are missed (run record Release 1.1 runs)
-- hold cells rose from 1,567 to 1,871, mostly from the margin stage's hold margin of 0.085 ns
-- the capture cycle of scan (scan enable low, scan mode high) has no constrained mode; 38 paths from `hclk` to `clk` would have missed hold there in Release 1.0.1 if both test clocks pulse on one edge, and with `hclk` delayed to `clk`'s arrival in Release 1.1 this has not been checked again (integration notes)
-- hold at the fast corner has +0.085 ns, which is what the block leaves for the chip's own clock skew at its ports
+- power on the workload (54.14 mW against 53.0) and clock power (13.06 mW against 12.0) are missed in Release 1.2 and 1.2.1 and stand in `signoff/pending`, so neither release passes `--release`; one build was made, and no power recovery was tried again
+- Release 1.1's clock-plan targets stay missed and pending: skew 1.190 ns and mean arrival 1.663 ns at typical in run Z against 0.50 and 1.351 ns, and 1,162 skew buffers against 150 (best: run X's 1.027 ns, 1.495 ns and 721)
+- after routing, five SRAM clock pins of run Z arrive 0.14 to 0.68 ns after their earliest capture register at the slow corner (FFT memories 0 and 1, the tracker's timing table, the coefficient and the filter history), against the clock plan, while every read path meets setup and hold (specification, Clock plan)
+- hold cells rose to 2,188, and one of them sits on a functional path behind the chain register that feeds `scan_out[2]`, which the margin stage offsets with a skew buffer rather than moving the hold cell
+- the margin stage's skew buffers on port registers move them by up to 0.15 ns toward the 0.5 ns window of sign-off, which passes, but the port registers are no longer all at the tree's arrival
+- hold at the fast corner has +0.067 ns, which is what the block leaves for the chip's own clock skew at its ports
 - the scan chain file is in a plain text form of our own, since the installed tools write no ScanDEF for these chains, and no ATPG tool has read it (run record Release 1.0.1 runs)
 - the abstract's antenna figures have been read back only by OpenROAD, because KLayout ignores `ANTENNA` statements, and no chip-level antenna check has used them
+- two mutants (`u_steer.frame_time` without its reset, `u_fft.point_active` stuck at 1) change no port behaviour that the documents define, by our reading and our runs, and stay listed without a proof (Meuse-MCR verification)
+- the spare cells are only placed and tied; no ECO has used one yet, so the way that a spare flip-flop is clocked from a leaf (specification, Spare cells) has not been exercised
+- the integration notes' drop, port arrival, antenna and timing-view figures are run X's and were not measured again on Release 1.2
 
 ## Documents
 
@@ -171,12 +229,12 @@ It also uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, KLayout
 make ci
 ```
 
-`make ci` runs `signoff run signoff/meuse_mcr.toml --only lock,design,bench,coverage,mutants`, the four-state run, then, with each of the two flow settings in its own build folder, the flow through global placement with its constraint, macro and supply checks, the floorplan and scan target check, `signoff run --early` on the placed database, and the scan shift through every chain.
-From a clean checkout with an empty HOME it took 7 minutes 7 seconds on this machine at 7723b9b, which differs from the release commit b839620 only in the route gate that CI does not reach, while the release build shared the machine.
+`make ci` runs `signoff run signoff/meuse_mcr.toml --only lock,design,bench,coverage,mutants`, the four-state run, the same function checks of Release 1.2.1 on its patched copy of the sources (`make eco-function`), then, with each of the two flow settings in its own build folder, the flow through global placement with its constraint checks in `func`, `shift` and `capture`, its macro and supply checks, the floorplan and scan target check with the spare flip-flops counted apart, `signoff run --early` on the placed database, and the scan shift through every chain; with the 1.1 settings it also runs the target check on a copy of the placed database without one spare flip-flop, which must fail.
+From a clean clone of 34f787e with an empty HOME and `FLOW_THREADS=4` it took 10 minutes 32 seconds on this machine while the release build shared it, and printed `ci: 8 passed, 0 failed`. At the release commit 40322f8 itself CI stopped in the flow check, which then read the 132 tied clock pins of the spare flip-flops as unclocked; 34f787e changes only that check and the target that shows it failing, and no flow stage.
 `.ci/run` installs what the command needs and calls it.
-Other targets: `make bench` (the testbench runs under Verilator), `make cases` (the reference model and its case files), the flow stages `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make margin`, `make finish`, `make gds` and `make views`, `make utilization ODB=...`, `make band-density ODB=...`, `make cell-census ODB=...` (cells by kind) and `make clock-report CLOCK_ODB=...`.
-Every flow target takes `SETTINGS=1.0.1` to build with release 1.0.1's settings.
-`make signoff` rebuilds every stage from a clean checkout to GDS and the views, then runs the whole sign-off, the four-state run and the scan shift through the routed netlist.
-It took 72 minutes 59 seconds for the clean build of Release 1.1 (run Y) on this machine, so it runs outside CI.
+Other targets: `make bench` (the testbench runs under Verilator), `make cases` (the reference model and its case files), the flow stages `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make margin`, `make finish`, `make gds` and `make views`, `make utilization ODB=...`, `make band-density ODB=...`, `make cell-census ODB=...` (cells by kind, spares and revision ties among them), `make clock-report CLOCK_ODB=...`, `make spare-report ODB_SPARES=...`, `make capture-hold CAPTURE_ODB=...`, and for Release 1.2.1 `make eco-source`, `make eco-synth`, `make eco-revision`, `make eco-views`, `make eco-function` and `make eco-signoff`.
+Every flow target takes `SETTINGS=1.0.1` to build with release 1.0.1's settings, on the RTL and floorplan of Release 1.2, so it no longer rebuilds release 1.0.1's netlist; release 1.0.1 and 1.1 are rebuilt from their commits e6963e7 and b839620.
+`make signoff` rebuilds every stage of Release 1.2 from a clean checkout to GDS and the views, runs the whole sign-off, the four-state run and the scan shift through the routed netlist, and then does the same for Release 1.2.1 from Release 1.2's routed database, with its sign-off in `build/signoff/eco_1.2.1`.
+It took 93 minutes 48 seconds for the clean build of Release 1.2 and 1.2.1 (run AA) on this machine, so it runs outside CI.
 The routing stage stops before detailed routing while setup at global route is below -0.5 ns (-0.3 ns with `SETTINGS=1.0.1`) or hold below -0.05 ns.
 `make eco` runs the repair after routing in three passes (`ECO_PASSES`), and `make margin` buffers the nets that are still within a tenth of their load or slew limit.
