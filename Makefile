@@ -317,9 +317,12 @@ signoff-function:
 
 # The scan chains are stitched at global placement, so CI shifts through the
 # globally placed database. The flow checks run with both settings, each in
-# its own build folder, and the function checks of release 1.2.1 run on its
-# patched copy of the sources.
-ci: signoff-function four-state eco-function
+# its own build folder, and the function checks of each metal revision run
+# on its patched copy of the sources.
+ci: signoff-function four-state
+	$(MAKE) eco-function ECO_RELEASE=1.2.1
+	$(MAKE) eco-function ECO_RELEASE=1.2.2
+	$(MAKE) eco-four-state ECO_RELEASE=1.2.2
 	$(MAKE) ci-flow SETTINGS=1.1 FLOW=build/flow
 	$(MAKE) target-check-spares SETTINGS=1.1 FLOW=build/flow
 	$(MAKE) scan-shift SETTINGS=1.1 FLOW=build/flow SCAN_ODB=build/flow/3_1_global.odb
@@ -329,12 +332,15 @@ ci: signoff-function four-state eco-function
 # FULL SIGN-OFF
 # From a clean checkout this rebuilds every stage of release 1.2 to GDS and
 # the views, runs the whole sign-off and the project's own scripts on it, and
-# then does the same for the metal-only revision 1.2.1, which starts from the
-# routed database of 1.2. It takes hours.
+# then does the same for the metal-only revisions 1.2.1 and 1.2.2, each of
+# which starts from the routed database of the one before. It takes hours.
 signoff: gds views
 	mkdir -p build
 	signoff run signoff/meuse_mcr.toml -D flow=$(FLOW) -j 8 2>&1 | tee build/signoff_full.log
 	$(MAKE) four-state
 	$(MAKE) scan-shift SCAN_ODB=$(FLOW)/6_final.odb SCAN_CHAINS=$(VIEWS)/meuse_mcr_scan_chains.txt
-	$(MAKE) eco-signoff
-	$(MAKE) scan-shift SCAN_ODB=$(ECO_FLOW)/6_final.odb SCAN_CHAINS=$(ECO_FLOW)/views/meuse_mcr_scan_chains.txt
+	for release in 1.2.1 1.2.2; do \
+	  $(MAKE) eco-signoff ECO_RELEASE=$$release; \
+	  $(MAKE) scan-shift SCAN_ODB=build/flow_$$release/6_final.odb SCAN_CHAINS=build/flow_$$release/views/meuse_mcr_scan_chains.txt; \
+	done
+	$(MAKE) eco-four-state ECO_RELEASE=1.2.2

@@ -396,7 +396,29 @@ The plan for spare cells, the revision field, the capture mode and the metal-onl
    * - E5
      - A sign-off run of the ECO configuration with ``--record`` would overwrite Release 1.2's figures, and one without a folder of its own would empty Release 1.2's.
      - medium
-     - ``signoff/meuse_mcr_eco.toml`` names the design ``meuse_mcr``, runs only with ``--out build/signoff/eco_1.2.1``, and never with ``--record``.
+     - Each configuration names its release (``meuse_mcr-1.2``, ``meuse_mcr-1.2.1`` and ``meuse_mcr-1.2.2``), so that each records and compares its own rows, and each ECO's sign-off runs with ``--out build/signoff/eco_RELEASE``.
      - the ``eco-signoff`` and ``eco-function`` targets
-     - met in run Z1: its sign-off ran in ``build/signoff/eco_1.2.1``, and ``record`` passed against run Z's rows
+     - met in run Z1 under the shared name, and in runs AB and AB1 with a name for each release, each recorded once with ``--record``
 
+
+Findings after Release 1.2.1
+----------------------------
+
+This case was found by a run of the tracker against the bound of the firmware waits, after the time base jumped forward.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 25 22 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - T1
+     - After a time-base jump of 16 ms, a read of ``TIMING[11]`` waits 13,694 ``hclk`` wait states, because the tracker takes each owed tick in the clock after the last write of the write-back before it, so a waiting firmware access to the timing table never gets a clock until no tick is owed.
+     - high
+     - A tick is not taken while a firmware access to the timing table waits (Meuse-MCR specification, 1 ms tick), made in Release 1.2.2 as a metal revision on two spare cells.
+     - ``test=tracker``, which ends with a 16 ms jump and four timing reads and writes during the catch-up, each held to the bound of the firmware waits
+     - met in run AB1: the eleven runs pass on Release 1.2.2, with 819 ``hclk`` wait states at most for a timing access against 1,089; Release 1.2 and 1.2.1 fail the case and stand in ``signoff/pending``

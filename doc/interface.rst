@@ -127,7 +127,7 @@ In short, input word k is sampled at edge ``s + 11k``, and channel c of frame n 
 
 A slot outputs its channel's sample once a frame, with ``slot_valid[i]`` high for one clock.
 ``slot_data`` of slot i changes only together with a ``slot_valid[i]`` of 1, and the start-record fields change only together with a ``slot_rec_valid`` of 1.
-Every output is zero after reset.
+Every output except ``ahb_hreadyout``, which is high as AHB-Lite requires, is zero after reset.
 A ``slot_release[i]`` pulse sampled at edge E frees slot i for every decision made at edge E+1 and later (Meuse-MCR specification, Slot steering).
 
 Registers
@@ -136,6 +136,7 @@ Registers
 Only aligned 32-bit transfers (``ahb_hsize`` = 2) are accepted.
 Any other size, and any address that the table does not list, gets an ERROR response.
 Writes to read-only registers are ignored and get an OKAY response.
+Bits that the table does not list read as 0, and writes to them are ignored.
 ``ahb_hburst`` and ``ahb_hprot`` are ignored.
 Registers in the ``clk`` domain insert wait states until the access is done, and the tables wait for their macro's firmware clocks (Meuse-MCR specification, Firmware waits).
 
@@ -151,7 +152,7 @@ Registers in the ``clk`` domain insert wait states until the access is done, and
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4D435201
+     - 0x4D4352 in bits 31:8, the release's revision field in bits 7:0 (table below)
      - bits 31:8: block identifier 0x4D4352; bits 7:0: revision field (``hclk`` domain)
    * - 0x0004
      - ``BRIDGE``
@@ -207,17 +208,17 @@ Registers in the ``clk`` domain insert wait states until the access is done, and
      - ``SLOT_CHAN0``
      - RO
      - 0x00000000
-     - channel of slot i (i = 0 to 3) in bits 8i+5 to 8i
+     - channel of slot i (i = 0 to 3) in bits 8i+5 to 8i; a free slot keeps its last channel
    * - 0x0128
      - ``SLOT_CHAN1``
      - RO
      - 0x00000000
-     - channel of slot i (i = 4 to 7) in bits 8(i-4)+5 to 8(i-4)
+     - channel of slot i (i = 4 to 7) in bits 8(i-4)+5 to 8(i-4); a free slot keeps its last channel
    * - 0x012C
      - ``FRAME_COUNT``
      - RO
      - 0x00000000
-     - input frames since the frame engine started, wrapping
+     - input frames completed (counted at word 31) since the frame engine last started, wrapping
    * - 0x0130
      - ``MAP0``
      - RO
@@ -277,6 +278,9 @@ A metal-only revision raises the metal revision, and a new set of base layers ra
    * - 1.2.1
      - metal and via layers only
      - 0x4D435202
+   * - 1.2.2
+     - metal and via layers only
+     - 0x4D435203
 
 A ``MAC_LO`` or ``MAC_HI`` write changes only its half of the macro word, using the macro's bit mask.
 

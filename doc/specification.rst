@@ -95,6 +95,7 @@ From then on ``rx_valid`` is expected at every edge ``s + 11k``.
 A missing word is replaced by zero, and a valid at any other edge is ignored.
 Both set the sticky cadence error (``STATUS.CADENCE``), and the schedule does not move.
 Clearing the enable bit stops the frame engine at once: slot outputs go invalid, every slot is freed and the detector stops.
+``DROP_COUNT``, ``FRAME_COUNT`` and ``STATUS.CADENCE`` keep their values.
 
 Macro schedule
 ~~~~~~~~~~~~~~
@@ -344,6 +345,7 @@ Detector
 
 The detector processes channel c of input frame n in the clock of its drain read, together with the channel's state word (address c) and its history word for phase ``n mod 4`` (address ``64 (n mod 4) + c``).
 Frame numbers count from 0 at each start of the frame engine.
+Each of the four phase histories takes every fourth sample, so the detector serves 100 kb/s (four samples a symbol), and at 150 kb/s or 200 kb/s no history holds consecutive symbols.
 
 .. list-table::
    :header-rows: 1
@@ -404,8 +406,9 @@ The MAC entry of neighbor i is its 64-bit EUI-64 address M, with the first trans
 
 The tracker keeps a 32-bit next-tick time T.
 At the release of the ``clk`` reset, T is loaded with the current time base plus 1000.
-A tick is taken in a clock in which ``(tbase - T) mod 2^32 < 2^31`` and no write-back is in progress, and T then advances by 1000.
+A tick is taken in a clock in which ``(tbase - T) mod 2^32 < 2^31``, no write-back is in progress and no firmware access to the timing table is waiting, and T then advances by 1000.
 After a jump of the time base the tracker catches up one tick per write-back.
+The time base never steps back, nor forward by 2\ :sup:`31` us or more at once.
 
 A tick advances every valid entry: ``E' = E + 1``, and when ``E' >= D`` then ``E' = 0`` and ``S' = (S + 1) mod 2^16``.
 
@@ -557,11 +560,12 @@ The ``hclk`` side synchronizes ``rst_n`` and the ready flag with two-flop ``hclk
        A ``clk``-domain access that is waiting or starts while the synchronized ``rst_n`` is low ends with an ERROR response.
        An access in the first one or two ``hclk`` cycles after the release still sees the synchronized ``rst_n`` low and ends with ERROR.
        Later accesses wait for the ready flag and the clearing pass, so firmware can poll ``BRIDGE`` bit 1 after a reset.
+       A table write that ends with ERROR may or may not have been done, so firmware writes it again.
    * - ``ahb_hresetn`` alone
      - The ``clk`` domain keeps running with its configuration.
        An access in flight is abandoned on both sides, except that a table access that the ``clk`` half has already passed to its unit is still done there once, and only its response is lost.
        The first access after the release waits until the ``clk`` half is ready and then completes normally.
-   * - ready flag low during an access
+   * - ready flag falls after the request was sent
      - The access ends with an ERROR response, unless its acknowledge was seen first.
 
 The ERROR response is the usual two cycles: ``hresp`` high with ``hreadyout`` low, then both high.
@@ -747,13 +751,13 @@ The plan is therefore not met on the routed block for those three, and their rea
 Every flip-flop is a scan flip-flop, swapped in at the floorplan stage.
 Eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) are stitched in placement order after global placement, chains 0 to 6 on ``clk`` and chain 7 on ``hclk``.
 No chain mixes clocks or ends on a synchronizer's first stage.
-Register groups with a load enable are clocked through ``mcr_clock_gate`` (67 gates), whose test enable is ``scan_en``.
+Register groups with a load enable are clocked through ``mcr_clock_gate``, whose test enable is ``scan_en``.
 
 Flow settings
 -------------
 
 The flow builds the block with one of two sets of settings, which ``make SETTINGS=NAME`` selects: ``1.0.1``, the settings of release 1.0.1, and ``1.1``, the settings of release 1.1, which lower the block's power.
-Each set has a build folder of its own (``build/flow`` for the default, ``build/flow_1.1`` for the other), and every stage's stamp names the set, so that a stage built with one set is never taken for the other.
+Each set has a build folder of its own (``build/flow`` for the default 1.1 settings, ``build/flow_1.0.1`` for the 1.0.1 settings), and every stage's stamp names the set, so that a stage built with one set is never taken for the other.
 Both sets build from the same RTL with the same outline, keep-out, pin positions and macro placement, so the latencies (8 and 380 clocks) do not depend on them.
 
 .. list-table::
@@ -881,6 +885,8 @@ There has been none up to Release 1.0 (commit c9276d1), whose clean build, run N
 Release 1.2 changes one thing: the low byte of ``ID`` comes from the eight tie pairs of the revision field instead of a constant, so that a metal revision can change it (Meuse-MCR design review, Review of Release 1.1, finding Q1).
 Its value stays 0x01, so the testbench reads ``ID`` as before, and synthesis gives 31,815 cells against the 31,796 of Release 1.1. Sixteen of them are the tie cells of the pairs, in place of two shared ones, and ABC maps the rest of the logic a little differently, since its input changed (30,822 cells without buffers against 30,807).
 Sign-off's ``utilisation_pct`` counts the whole core, and reads about two points lower.
+Release 1.2.2 changes ``tick_take`` in ``mcr_hop``, so that no tick is taken while a firmware access to the timing table waits (1 ms tick, and Meuse-MCR design review, finding T1).
+It is a metal revision, so ``rtl/`` keeps Release 1.2's code and the change is the patch ``eco/tick_rtl.patch``, which also sets the revision field to 0x03.
 
 Macros are placed from the data flow, never turned by 90 degrees, with their pins toward the logic that uses them.
 The positions below are those of run I, on the frozen core of 1740.48 x 1160.46 um.

@@ -38,8 +38,8 @@ Runs
      - ``rst_n`` at 32 points of a coefficient write, then the whole table read back
      - R6, S1
    * - ``test=tracker``
-     - the tracker case: dwells of 15, 100, 250 and 255 ms, slot-number and time-base wraps, timing table and map after every tick, firmware writes during the write-back with the wait bounded
-     - R1, R10, S3, S5
+     - the tracker case: dwells of 15, 100, 250 and 255 ms, slot-number and time-base wraps, timing table and map after every tick, firmware writes during the write-back with the wait bounded, and a 16 ms jump of the time base with four timing reads and writes during the catch-up, each held to the bound of the firmware waits
+     - R1, R10, S3, S5, T1
    * - ``test=startup``
      - reset values of the outputs, the clearing pass, and no detect from the cleared state in the first frames
      - R3
@@ -580,14 +580,20 @@ Release 1.2 adds project checks that sign-off does not make, and each one is run
      - on a routed database, by hand
      - hold from ``hclk`` to ``clk`` and back with both clocks on one edge, one corner per session
      - a missing SPEF
+   * - Edits of a metal revision (``flow/eco_revision.tcl``, patch step)
+     - ``make eco-revision ECO_RELEASE=1.2.2``
+     - each spare input leaves a spare tie net, each spare output was open, each moved pin was on its named net, and each load count is as written
+     - ``tests/cases/eco_edits_wrong_count.txt``, which expects four loads of a net that has three
    * - Held nets of the metal revision (``scripts/eco_revision.py held``)
      - ``make eco-revision``
-     - every net that the ECO did not touch has the DEF text of the start
+     - every net that the ECO did not touch has the DEF text of the start, and the only new nets are those that the ECO made
      - ``tests/cases/eco_moved.def``, in which an untouched net moved
    * - Masks of the metal revision (``scripts/eco_layers.py``)
      - ``make eco-revision``
      - the masks that changed between the two streams, and none of the base layers
      - the streams of ``tests/cases/eco_start.def`` and ``eco_moved.def``, in which a cell moved
 
-The function checks of Release 1.2.1 (``make eco-function``) run sign-off's ``design``, ``bench``, ``coverage`` and ``mutants`` on the patched copy of the sources, and CI runs them.
+The function checks of each metal revision (``make eco-function ECO_RELEASE=1.2.1`` and ``ECO_RELEASE=1.2.2``) run sign-off's ``design``, ``bench``, ``coverage`` and ``mutants`` on its patched copy of the sources, and CI runs both, with the four-state run of Release 1.2.2's copy (``make eco-four-state ECO_RELEASE=1.2.2``).
+The time-base jump at the end of ``test=tracker`` fails on Release 1.2's RTL and on Release 1.2.1's copy, whose first timing read hangs after 10,891 wait states against the bound of 1,089, so their ``bench``, ``coverage`` and ``mutants`` checks stand in ``signoff/pending``.
+On Release 1.2.2's copy all eleven runs pass, and the longest timing wait is 819 ``hclk`` wait states.
 The patched RTL with the unpatched testbench fails its bench check with ``ID: read 0x4d435202, expected 0x4d435201``, which shows that the testbench reads the revision field.

@@ -11,8 +11,8 @@ set failures {}
 
 # CONSTRAINTS
 # Each mode is checked in a session of its own. A name that matches nothing
-# is fatal, and every endpoint must be constrained. rst_n has no input delay
-# in func, because a set_max_delay bounds it.
+# is fatal, and every endpoint must be constrained. In func rst_n has a zero
+# input delay, which anchors the set_max_delay that bounds it.
 read_constraints $root_dir/constraints/$mode.sdc
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks

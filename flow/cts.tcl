@@ -39,9 +39,9 @@ puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 # 0.029 pF, and its registers 0.6 ns more insertion delay (run J).
 if {$settings eq "1.1"} {
   # Release 1.1 sizes the tree's buffers for their loads (Meuse-MCR
-  # specification, Clock tree): a buf_2 leaf for a cluster of at most 8
-  # clock pins within the cluster diameter, buf_4 inside the tree, and a
-  # buf_8 only at the root, which drives the top of both trees.
+  # specification, Flow settings): a buf_2 leaf for a cluster of at most 8
+  # clock pins within the cluster diameter, and buf_8 inside the tree and at
+  # the root, which drives the top of both trees.
   clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -tree_buf $cts_tree_buffer \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
     -sink_clustering_buffer $cts_leaf_buffer \

@@ -109,6 +109,140 @@ if {$step eq "patch"} {
     error "eco: the moves file $::env(ECO_MOVES) moves nothing"
   }
 
+  # SPARE CELLS
+  # An edits file names each spare cell that is put to use with the nets of
+  # its pins, single input pins that move from one net to another, and the
+  # remaining loads that move from one net to another, in that order. A spare
+  # input leaves its tie net, a spare output must be open, and a net that
+  # does not exist yet is created.
+  set added {}
+  set used {}
+  set edited_pins {}
+  set edits {}
+  if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+    set edits_file [open $::env(ECO_EDITS)]
+    foreach line [split [read $edits_file] \n] {
+      if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} {
+        continue
+      }
+      lappend edits $line
+    }
+    close $edits_file
+    if {[llength $edits] == 0} {
+      error "eco: the edits file $::env(ECO_EDITS) holds no edit"
+    }
+  }
+  foreach edit [lsort -command {apply {{a b} {expr {([lindex $a 0] eq "loads") - ([lindex $b 0] eq "loads")}}}} $edits] {
+    set pairs [lassign $edit kind]
+    switch -- $kind {
+      gate {
+        set pairs [lassign $pairs inst_name]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || ![string match spare_* $inst_name]} {
+          error "eco: $inst_name is no spare cell"
+        }
+        if {$inst_name in $used} {
+          error "eco: $inst_name is used twice"
+        }
+        lappend used $inst_name
+        $inst setDoNotTouch 0
+        foreach {pin_name net_name} $pairs {
+          set iterm [$inst findITerm $pin_name]
+          if {$iterm eq "NULL"} {
+            error "eco: $inst_name has no pin $pin_name"
+          }
+          set net [$block findNet $net_name]
+          if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block $net_name]
+            lappend added $net_name
+          }
+          set old [$iterm getNet]
+          if {[$iterm isOutputSignal]} {
+            if {$old ne "NULL"} {
+              error "eco: output $inst_name/$pin_name is on [$old getName], not open"
+            }
+          } else {
+            if {$old eq "NULL" || ![string match spare_* [$old getName]]} {
+              error "eco: input $inst_name/$pin_name is not on a spare tie net"
+            }
+            set kept [$old isDoNotTouch]
+            $old setDoNotTouch 0
+            $iterm disconnect
+            $old setDoNotTouch $kept
+            dict set touched [$old getName] $old
+          }
+          set kept [$net isDoNotTouch]
+          $net setDoNotTouch 0
+          $iterm connect $net
+          $net setDoNotTouch $kept
+          dict set touched $net_name $net
+          lappend edited_pins $iterm
+          puts "eco: $inst_name/$pin_name on $net_name"
+        }
+      }
+      pin {
+        lassign $pairs inst_name pin_name from_name to_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+          error "eco: no instance $inst_name"
+        }
+        set iterm [$inst findITerm $pin_name]
+        set from [find_net $from_name]
+        set to [find_net $to_name]
+        if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] ne $from} {
+          error "eco: $inst_name/$pin_name is no input on $from_name"
+        }
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $to
+        $inst setDoNotTouch $kept
+        lappend edited_pins $iterm
+        dict set touched $from_name $from
+        dict set touched $to_name $to
+        puts "eco: $inst_name/$pin_name moved from $from_name to $to_name"
+      }
+      loads {
+        lassign $pairs from_name to_name count
+        set from [find_net $from_name]
+        set to [$block findNet $to_name]
+        if {$to eq "NULL"} {
+          error "eco: $to_name is neither in the database nor made by a gate edit"
+        }
+        set loads {}
+        foreach iterm [$from getITerms] {
+          if {[$iterm isInputSignal] && $iterm ni $edited_pins} {
+            lappend loads $iterm
+          }
+        }
+        if {[llength $loads] != $count} {
+          error "eco: $from_name has [llength $loads] loads, and the edit expects $count"
+        }
+        foreach iterm $loads {
+          set inst [$iterm getInst]
+          set kept [$inst isDoNotTouch]
+          $inst setDoNotTouch 0
+          $iterm disconnect
+          $iterm connect $to
+          $inst setDoNotTouch $kept
+          puts "eco: [$inst getName]/[[$iterm getMTerm] getName] moved from $from_name to $to_name"
+        }
+        dict set touched $from_name $from
+        dict set touched $to_name $to
+      }
+      default {
+        error "eco: edit is gate, pin or loads, not: $edit"
+      }
+    }
+  }
+  foreach {name list} [list eco_added_nets.txt $added eco_used_spares.txt $used] {
+    set file [open $build_dir/$name w]
+    foreach item $list {
+      puts $file [list $item]
+    }
+    close $file
+  }
+
   # Every touched net loses its wire. A net left with its driver alone
   # stays unrouted, and the others are routed in the scratch session.
   set route_file [open $build_dir/eco_route_nets.txt w]

@@ -171,6 +171,11 @@ def held(arguments):
         fail(f"cannot read {arguments.touched}: {error}")
     if not touched:
         fail(f"{arguments.touched} names no net")
+    try:
+        with open(arguments.added) as source:
+            added = {line.strip().strip("{}") for line in source if line.strip()}
+    except OSError as error:
+        fail(f"cannot read {arguments.added}: {error}")
 
     errors = []
     for name in start:
@@ -178,11 +183,11 @@ def held(arguments):
             errors.append(f"the {name} section differs")
     start_nets = def_nets(start["NETS"], arguments.start)
     eco_nets = def_nets(eco["NETS"], arguments.eco)
-    if set(start_nets) != set(eco_nets):
-        added = sorted(set(eco_nets) - set(start_nets))
-        removed = sorted(set(start_nets) - set(eco_nets))
-        errors.append(f"nets added {added[:5]}, removed {removed[:5]}")
-    for name in sorted(touched - set(start_nets)):
+    new_nets = set(eco_nets) - set(start_nets)
+    removed = sorted(set(start_nets) - set(eco_nets))
+    if new_nets != added or removed:
+        errors.append(f"nets added {sorted(new_nets)[:5]} against the ECO's {sorted(added)[:5]}, removed {removed[:5]}")
+    for name in sorted(touched - set(start_nets) - added):
         errors.append(f"touched net {name} is not in {arguments.start}")
     changed = sorted(name for name in start_nets if name in eco_nets and start_nets[name] != eco_nets[name])
     moved = [name for name in changed if name not in touched]
@@ -193,7 +198,7 @@ def held(arguments):
 
     held_count = len([name for name in start_nets if name not in touched])
     print(f"held nets: {held_count - len(moved)} of {held_count} identical")
-    print(f"touched nets: {len(touched)}, of which {len([name for name in changed if name in touched])} changed")
+    print(f"touched nets: {len(touched)}, of which {len([name for name in changed if name in touched])} changed and {len(added)} new")
     for error in errors:
         print(f"FAIL {error}")
     if errors:
@@ -212,6 +217,7 @@ command = commands.add_parser("held", help="compare every net but the touched on
 command.add_argument("--start", required=True)
 command.add_argument("--eco", required=True)
 command.add_argument("--touched", required=True, help="touched nets, one a line")
+command.add_argument("--added", required=True, help="nets that the ECO created, one a line")
 command.set_defaults(run=held)
 arguments = parser.parse_args()
 arguments.run(arguments)

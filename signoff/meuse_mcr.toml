@@ -1,4 +1,5 @@
 include = ["signoff/meuse_mcr.limits.toml", "signoff/meuse_mcr_common.toml"]
+name = "meuse_mcr-1.2"
 design = "design.json"
 patience = 6
 

@@ -1,5 +1,5 @@
 include = ["signoff/meuse_mcr.limits.toml", "signoff/meuse_mcr_common.toml"]
-name = "meuse_mcr"
+name = "meuse_mcr-1.2.1"
 design = "build/eco_1.2.1/design.json"
 patience = 6
 

@@ -308,6 +308,17 @@
     end
     check(next_write == writes, "not every firmware write of the tracker case was issued");
     $display("tracker: %0d steps of %0d neighbors compared, %0d firmware writes", steps, neighbors, writes);
+
+    // TIME BASE JUMP
+    // Sixteen ticks are owed at once, and a timing access still waits for one write-back at most.
+    set_time_base(start_time + 32'(1000 * (steps + 16)));
+    writeback_possible = 1'b1;
+    for (int access = 0; access < 4; access++) begin
+      repeat (300) @(negedge clk);
+      ahb_read(ADDR_TIMING + 16'(4 * access), data);
+      ahb_write(ADDR_TIMING + 16'(4 * access), data);
+    end
+    $display("tracker: timing accesses during the catch-up of a 16 ms jump");
     stop_engine();
     print_waits();
   endtask
