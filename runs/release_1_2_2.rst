@@ -139,6 +139,19 @@ The worst hold path moved to a scan input in the tracker's hash, 0.8 ps lower; w
 
 .. image:: images/routed_run_ab1.png
 
+Run AC: the release build
+-------------------------
+
+Run AC is ``make signoff`` in a clean clone of 9e56cc4, in one go with eight threads and no override, which builds Release 1.2 to GDS and the views and then Release 1.2.1 and 1.2.2 as metal revisions.
+It took 2 hours 14 minutes 30 seconds on this machine, while CI ran beside it for its first 13 minutes.
+
+- Every stage database from ``synth.v`` to ``6_final.odb``, the DEF, the netlist and the views' LEF, netlist and Liberty of Release 1.2 have the SHA-256 of run AB's; Release 1.2.1's and 1.2.2's databases, DEFs and netlists equal those of the checkout's builds of run AB and AB1.
+- Release 1.2: SIGNOFF OPEN, 24 checks passing, with ``bench``, ``coverage``, ``mutants``, ``gatesim`` and ``goals`` open on their pending rows and ``record`` passing 20 of 20; the four-state run and the scan shift passed.
+- Release 1.2.1: SIGNOFF OPEN, 25 checks passing, with the same checks open, ``frozen`` 11 of 11 and ``record`` 20 of 20; 48,950 of 48,950 held nets unchanged and the masks Metal1 to Metal3 with Via1 and Via2; the scan shift passed.
+- Release 1.2.2: SIGNOFF OPEN, 29 checks passing, open only on ``goals``, with ``frozen`` 7 of 7 and ``record`` 20 of 20; 48,947 of 48,947 held nets unchanged; the scan shift passed, and the four-state run of the patched sources passed.
+
+``lock`` is not applicable in a clone without the lock beside it. ``signoff run --release`` was not run on this build, because it fails on any pending row.
+
 Not checked
 -----------
 

@@ -349,8 +349,18 @@ Hold, overflow and DRC count are given once a run reaches the stage that measure
      - 0 DRC markers
      - as AB
      - Release 1.2.2 runs
+   * - AC
+     - 9e56cc4, clean ``make signoff`` in one go, Release 1.2, 1.2.1 and 1.2.2
+     - routed, filled, GDS, views, sign-off of all three; Release 1.2.2 SIGNOFF OPEN on the power goals alone, every database equal to AB's and AB1's
+     - +0.055 (sign-off)
+     - 0
+     - 0.067 fast
+     - 0
+     - 0 DRC markers
+     - 1,205,143 (cells and macros)
+     - Release 1.2.2 runs
 The records are First placed runs (runs A to E), Placement closure (run F), First routed run (run G), Setup at global route (why run G lost setup at global route) and Second routed pass (runs H and I).
 The sign-off runs on run G are recorded in First full sign-off run, the one on run I in Second full sign-off run, and the one on run J in Sign-off of run J.
 Runs J, K and L, and the tree and global-route trials that led to them, are in Closure pass: run J.
 Runs M1 to M3 and run N are in Closure pass: useful skew and long nets, and the release run on run N in Release 1.0 runs.
-Run O and the build of Release 1.0.1 are in Release 1.0.1 runs, runs Q to W and the build of Release 1.1 in Release 1.1 runs, runs Z and Z1 and the builds of Release 1.2 and 1.2.1 in Release 1.2 runs, and runs AB and AB1 and the build of Release 1.2.2 in Release 1.2.2 runs.
+Run O and the build of Release 1.0.1 are in Release 1.0.1 runs, runs Q to W and the build of Release 1.1 in Release 1.1 runs, runs Z and Z1 and the builds of Release 1.2 and 1.2.1 in Release 1.2 runs, and runs AB, AB1 and AC in Release 1.2.2 runs.

@@ -13,6 +13,7 @@ Release 1.2 adds to Release 1.1 what a metal fix needs: 66 groups of spare cells
 Release 1.2.2 is the second metal-only revision, made on Release 1.2.1's routed database: the tracker no longer takes a tick while a firmware access to the timing table waits (Meuse-MCR design review, finding T1), built from one a21oi and one inverter of a spare group, and `ID` reads 0x4D435203 (run record Release 1.2.2 runs).
 The views that go to the chip are Release 1.2.2's, in `build/flow_1.2.2/views`; Release 1.2 is rebuilt by `make` into `build/flow`, and `make signoff` builds all three.
 Release 1.2 and 1.2.1 keep their RTL, so the testbench's time-base jump fails on them and stands in `signoff/pending` for both.
+The release build of all three, run AC, is `make signoff` in a clean clone of 9e56cc4, in one go with no override: 2 hours 14 minutes 30 seconds for the three releases. Release 1.2 ended SIGNOFF OPEN with 24 checks passing, and Release 1.2.1 with 25, each open only on its pending rows (the power goals and the tracker case) with `record` passing; Release 1.2.2 ended SIGNOFF OPEN with 29 checks passing, open only on `goals` (the power rows), with `frozen` 7 of 7 and `record` 20 of 20. Every database, DEF and netlist of run AC equals those of runs AB and AB1, and the four-state runs and the three scan shifts passed (run record Release 1.2.2 runs).
 The release build of Release 1.2 and 1.2.1, run AA, was `make signoff` in a clean clone of 40322f8, in one go with no override: 93 minutes 48 seconds for both releases. Release 1.2 ended SIGNOFF OPEN with 28 checks passing and `goals` open on its two pending rows (`lock` is not applicable in a clone without the lock), Release 1.2.1's configuration did the same with 29 passing, `frozen` and `record` among them, and the four-state run and both scan shifts passed. Every stage database, DEF and netlist of run AA, of Release 1.2.1 too, has the SHA-256 of run Z's and Z1's. `signoff run --release` on run AA's databases gave SIGNOFF FAIL on `goals` alone, 29 checks passing for Release 1.2 and 30 for Release 1.2.1, because a release may not hold the power rows open.
 
 No release is signed off at the project's own power goals, so sign-off ends SIGNOFF OPEN and `--release` does not pass.
@@ -256,11 +257,11 @@ make ci
 ```
 
 `make ci` runs `signoff run signoff/meuse_mcr.toml --only lock,design,bench,coverage,mutants` (which ends SIGNOFF OPEN on Release 1.2's pending tracker rows), the four-state run, the same function checks of Release 1.2.1 and 1.2.2 on their patched copies of the sources (`make eco-function ECO_RELEASE=...`) and the four-state run of Release 1.2.2's copy, then, with each of the two flow settings in its own build folder, the flow through global placement with its constraint checks in `func`, `shift` and `capture`, its macro and supply checks, the floorplan and scan target check with the spare flip-flops counted apart, `signoff run --early` on the placed database, and the scan shift through every chain; with the 1.1 settings it also runs the target check on a copy of the placed database without one spare flip-flop, which must fail.
-From a clean clone of 34f787e with an empty HOME and `FLOW_THREADS=4` it took 10 minutes 32 seconds on this machine while the release build shared it, and printed `ci: 8 passed, 0 failed`. At the release commit 40322f8 itself CI stopped in the flow check, which then read the 132 tied clock pins of the spare flip-flops as unclocked; 34f787e changes only that check and the target that shows it failing, and no flow stage.
+From a clean clone of 9e56cc4 with an empty HOME and `FLOW_THREADS=4` it took 12 minutes 40 seconds on this machine while the release build shared it, and printed `ci: 10 passed, 0 failed`.
 `.ci/run` installs what the command needs and calls it.
 Other targets: `make bench` (the testbench runs under Verilator), `make cases` (the reference model and its case files), the flow stages `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make margin`, `make finish`, `make gds` and `make views`, `make utilization ODB=...`, `make band-density ODB=...`, `make cell-census ODB=...` (cells by kind, spares and revision ties among them), `make clock-report CLOCK_ODB=...`, `make spare-report ODB_SPARES=...`, `make capture-hold CAPTURE_ODB=...`, and for each metal revision, with `ECO_RELEASE=1.2.1` (the default) or `ECO_RELEASE=1.2.2`, `make eco-source`, `make eco-synth`, `make eco-revision`, `make eco-views`, `make eco-function`, `make eco-four-state` and `make eco-signoff`.
 Every flow target takes `SETTINGS=1.0.1` to build with release 1.0.1's settings, on the RTL and floorplan of Release 1.2, so it no longer rebuilds release 1.0.1's netlist; release 1.0.1 and 1.1 are rebuilt from their commits e6963e7 and b839620.
 `make signoff` rebuilds every stage of Release 1.2 from a clean checkout to GDS and the views, runs the whole sign-off, the four-state run and the scan shift through the routed netlist, and then does the same for Release 1.2.1 from Release 1.2's routed database and for Release 1.2.2 from Release 1.2.1's, with their sign-offs in `build/signoff/eco_1.2.1` and `build/signoff/eco_1.2.2`.
-It took 93 minutes 48 seconds for the clean build of Release 1.2 and 1.2.1 (run AA) on this machine, so it runs outside CI.
+It took 2 hours 14 minutes 30 seconds for the clean build of Release 1.2, 1.2.1 and 1.2.2 (run AC) on this machine, so it runs outside CI.
 The routing stage stops before detailed routing while setup at global route is below -0.5 ns (-0.3 ns with `SETTINGS=1.0.1`) or hold below -0.05 ns.
 `make eco` runs the repair after routing in three passes (`ECO_PASSES`), and `make margin` buffers the nets that are still within a tenth of their load or slew limit.
